@@ -1,0 +1,449 @@
+Cicada-PCS specification
+========================
+
+Cicada-PCS is the physical coding sublayer of one scale-up switch port. It moves 128-byte
+flits between the switch core and eight PHY lanes of 53.125 Gb/s each, with a CRC-32C and
+link-level retry in place of forward error correction. The line carries 425 Gb/s, and the
+core side moves one 512-bit half-flit per ``core_clk`` cycle each way (544 Gb/s), so the
+core is never the limit. The block also carries the neighbouring port group's 512-bit egress
+bus through two pipeline stages.
+
+The block is built on ASAP7 and closed at the slow corner (SS, 0.63 V, 100 C) with
+``core_clk`` at 1.0625 GHz. It has two levels: ``pcs_lane``, hardened once and placed eight
+times, and ``pcs_top``, which holds the eight lanes, the eight replay SRAMs and the protocol
+logic. The ports and registers are described in the Cicada-PCS interface note.
+
+Line format
+-----------
+
+Lane words
+~~~~~~~~~~
+
+Each lane moves one 64-bit word per cycle of its PHY clock. Bit 0 of a word is first on the
+line. The receive PHY gives words at an arbitrary bit alignment. Two consecutive words
+w(n-1) and w(n) form c = {w(n), w(n-1)}, and the word at offset k (0 to 63) is c[k+63:k].
+
+Scrambler
+~~~~~~~~~
+
+Data words are scrambled by a self-synchronous scrambler with the polynomial
+x^58 + x^39 + 1, over the serial stream of each lane:
+
+* transmit: t[j] = d[j] ^ t[j-39] ^ t[j-58]
+* receive: d[j] = r[j] ^ r[j-39] ^ r[j-58]
+
+where t is the transmitted stream and r the received one. Lane markers are sent raw, but
+their bits are part of t and r, so they enter the history on both sides. The history resets
+to zero. Because the first word after every transmit start is a marker, the receiver's history
+is correct from the first data word on.
+
+Lane markers
+~~~~~~~~~~~~
+
+Every M words each lane sends one marker word in place of data. All lanes send their markers
+in the same transmit cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - [47:0]
+     - pattern 0x3F1C94B2E6A7
+   * - [50:48]
+     - lane number
+   * - [55:51]
+     - 0b10110
+   * - [63:56]
+     - marker count, the same on all lanes, incremented by one each marker period
+
+M is the register MARKER_PERIOD (default 16385). M - 1 is even, so a period holds (M - 1) / 2
+flits, a flit never straddles a marker, and the first word after a marker is the first half
+of a flit.
+
+The marker count lets the receiver refuse to release markers of different periods together.
+For the hunt to converge, a lane that holds a marker of the older period must overflow its
+deskew FIFO, and so start a new hunt, before the other lanes reach their next marker. Counting
+the deskew depth D, the largest tolerated skew S (below), the 8 words that the elastic buffer
+can still deliver after a flush and 4 words of release and crossing latency, the smallest
+period is
+
+    M_min = D + S + 8 + 4 = 30 + 26 + 12 = 68, so 69 as M must be odd
+
+Smaller periods are not supported. The testbench runs at M = 69 and larger.
+
+Flits
+~~~~~
+
+A flit is 128 bytes sent as two 512-bit halves. In half h, lane i carries bytes 64h + 8i to
+64h + 8i + 7, with byte 64h + 8i in bits [7:0] of the lane word. On the 512-bit flit streams
+byte b of half h is in bits [8(b-64h)+7 : 8(b-64h)].
+
+.. list-table:: Header, bytes 0 to 3 (bits [31:0] of the first half)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [9:0]
+     - SEQ
+     - sequence number of a data flit, 0 in a null flit
+   * - [19:10]
+     - ACK
+     - last data flit received in order (expected - 1)
+   * - [20]
+     - NAK
+     - the receiver asks for a replay from ACK + 1
+   * - [21]
+     - DATA
+     - 1 for a data flit, 0 for a null flit
+   * - [22]
+     - INIT
+     - link start request
+   * - [23]
+     - INIT_ACK
+     - link start answer
+   * - [25:24]
+     - EPOCH
+     - the sender's link epoch, in INIT and INIT_ACK flits
+   * - [27:26]
+     - ECHO
+     - in INIT_ACK flits, the far end's epoch as last learned
+   * - [31:28]
+     -
+     - reserved, sent as 0 and ignored
+
+Bytes 4 to 123 are payload and bytes 124 to 127 hold the CRC-32C of bytes 0 to 123, least
+significant byte first. The CRC is the usual Castagnoli CRC (reflected polynomial 0x82F63B78,
+initial value and final XOR 0xFFFFFFFF). It is computed as eight 64-bit slice partials per
+half, which are folded into one value, so each lane's slice of the tree sits above its own
+lane. When the switch core has nothing to send, null flits fill the line. They carry ACK, NAK,
+INIT and INIT_ACK, are protected by the CRC like data flits, and are never stored for replay.
+
+Link protocol
+-------------
+
+Link start
+~~~~~~~~~~
+
+A port starts in INIT after a core reset and stays there while CTRL.LINK_RESTART is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Sends
+     - Leaves on
+   * - INIT
+     - null flits with INIT = 1
+     - INIT, or INIT_ACK that echoes the port's epoch: to INIT_ACK
+   * - INIT_ACK
+     - null flits with INIT_ACK = 1
+     - INIT_ACK that echoes the port's epoch, or an ordinary flit: to RUN
+   * - RUN
+     - data and null flits
+     - INIT received: clear, to INIT_ACK
+
+An ordinary flit has INIT = INIT_ACK = 0. Clearing sets the next sequence number, the oldest
+unacknowledged number and the expected number to 0 and the ACK to send to 1023 (expected - 1),
+re-arms the NAK and stops both timers. Unacknowledged flits that are discarded by a clear in
+RUN are counted in INIT_DROPPED. An ordinary data flit that moves the port from INIT_ACK to RUN
+is handled as in RUN. Data flits received in INIT are dropped silently. INIT_ACK received in
+RUN is ignored, so answers still in flight after a restart never clear a running port. Only
+INIT does, and a port sends INIT only after its own core reset or restart.
+
+Sending ACK = 1023 at the start matters. With ACK = 0 the far end would free flit 0 before it
+arrived, and a corrupted first flit would be lost.
+
+Each port keeps a 2-bit link epoch, which advances by one each time the port enters INIT. It is
+cleared by a cfg reset and kept through a core reset. INIT flits carry the epoch. Each port also
+keeps the far end's epoch, learned from every INIT and from every INIT_ACK that it accepts, and
+INIT_ACK flits carry both the sender's epoch and that echo. A port in INIT or INIT_ACK accepts an
+INIT_ACK only when the echo equals its own epoch. A port in INIT_ACK that receives INIT with an
+epoch other than the one it learned clears again, because the far end has restarted once more.
+
+The echo closes a hole that the protocol model found. Without it, a port that is reset while
+the far end still answers its previous INIT takes one of those old answers as a reply, the far
+end never clears, and a data flit sent before the reset is delivered as the new sequence 0. An
+old answer can only be mistaken for a new one after four restarts in a row whose INIT flits were
+all lost, and after a cfg and core reset together, when the epoch starts again from 0.
+
+Receiver
+~~~~~~~~
+
+Only flits with a good CRC are looked at. Nothing in a flit with a bad CRC is acted on.
+
+* A data flit with SEQ equal to the expected number is accepted if the receive output has room.
+  It is delivered and the expected number advances.
+* With d = (SEQ - expected) mod 1024, a flit with d from 1 to 511 is a gap, and one with d from
+  512 to 1023 is a duplicate. A duplicate is dropped silently.
+* A bad CRC, a gap or an accepted flit that finds no room drops the flit and schedules one NAK,
+  if the NAK is armed. Scheduling disarms it. The NAK is re-armed when the expected flit is
+  accepted, or NAK_TIMEOUT core cycles after the NAK was sent.
+* Every flit sent carries ACK = expected - 1. A scheduled NAK is sent as NAK = 1 on the next
+  flit of any kind.
+
+Sender
+~~~~~~
+
+* A received ACK value a is valid only in the window [oldest - 1, next - 1] (mod 1024). A value
+  outside it is ignored, and so is the NAK that it comes with.
+* A valid ACK frees flits up to a (oldest = a + 1).
+* A valid NAK also rolls back to a + 1 and replays up to next - 1. The replay waits for the flit
+  in flight and then takes precedence over new flits. A NAK during a replay rolls back again.
+* The replay timer counts core cycles while flits are unacknowledged and restarts when oldest
+  advances or a replay starts. At REPLAY_TIMEOUT it starts a replay from the oldest flit, which
+  covers a lost NAK and a lost tail of flits.
+* New flits stall while 256 flits are unacknowledged, which is the size of the replay buffer.
+* Replayed flits carry the current ACK and NAK, so their CRC is computed afresh.
+
+Units
+-----
+
+Lane partition
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``block_lock``
+     - rx
+     - finds the marker pattern at any of the 64 bit offsets and tracks lock
+   * - ``gearbox``
+     - rx
+     - pipelined log shifter that selects the word at the locked offset
+   * - ``descrambler``
+     - rx
+     - self-synchronous descrambler, 64 bits a cycle
+   * - ``marker_detect``
+     - rx
+     - flags the marker word at each expected position and checks its lane number
+   * - ``elastic_buffer``
+     - rx to core
+     - asynchronous FIFO of 8 words of 65 bits (word and marker flag), Gray pointers
+   * - ``deskew_fifo``
+     - core
+     - 30 words; discards until a marker heads it while the top hunts, then holds it
+   * - ``tx_scrambler``
+     - core
+     - scrambles data words, sends marker words raw into the history
+   * - ``tx_fifo``
+     - core to tx
+     - asynchronous FIFO of 16 words, Gray pointers, read every tx cycle after the start
+
+Block lock
+~~~~~~~~~~
+
+The block lock compares the 48-bit marker pattern at all 64 offsets of each pair of PHY words.
+
+* Hunting: the lowest offset that matches becomes the candidate, with one hit.
+* Candidate: exactly M words later the same offset must match again, or the lane returns to
+  hunting. Matches elsewhere in between are ignored.
+* The third consecutive hit locks the lane. That marker is the first word written to the
+  elastic buffer.
+* Locked: every M-th word is a marker slot and is flagged as a marker even if its pattern
+  missed, so that a bit error in a marker doesn't break the framing. A hit clears the miss
+  count, and the fourth consecutive miss unlocks the lane and hunting starts again.
+* A disabled lane, or one whose elastic buffer overflowed, is held in hunting and writes
+  nothing.
+
+The marker's lane number is compared with ``cfg_lane_id`` on every marker whose pattern
+matched. A mismatch is reported as LANE_ID_ERROR and does not unlock the lane. While the top
+hunts, only a marker whose pattern matched may stay at the head of a deskew FIFO, so that two
+corrupted marker slots can never be paired.
+
+Asynchronous FIFOs
+~~~~~~~~~~~~~~~~~~
+
+Each side of the elastic buffer and of the tx FIFO is reset by its own domain's reset and by
+the other domain's, which is brought in through a ``reset_sync`` and two flops. The read side
+uses that combined reset directly, so it stops within two read-clock edges of either reset. The
+write side's combined reset passes two more flops, so the write pointer is cleared at least
+three write-clock cycles after the reset and needs two more read edges to be seen. The read
+side has therefore stopped before the pointer returns to zero, as long as the read period is
+at most three write periods (here at most 1.2047 ns against 3 x 0.9411 ns).
+
+Deskew depth and tolerated skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deskew FIFO holds D = 30 words, the largest depth that the specification allows (16 to
+30). The planned 24 words would tolerate only about 21 words (25 ns) of skew, short of the
+29 ns planned, and 30 words also bring the lane nearest its estimated size. While hunting, the
+earliest lane holds its marker at the head and keeps filling until the latest lane's marker
+arrives. At release the earliest lane holds the marker, the S words of skew, about 1.6 words
+that arrive during the release (two core cycles) and about 0.8 words of jitter from the
+pointer synchronizers. So
+
+    S = D - 1 - 1.6 - 0.8 = 26.6, taken as 26 words (31.3 ns) in every case
+
+A skew of 29 words or more always fills the earliest lane before release, which starts a new
+hunt, and so may a skew of 27 or 28 words. No flit is ever delivered from a misaligned
+release, because the marker counts are compared.
+
+Transmit FIFO depth
+~~~~~~~~~~~~~~~~~~~
+
+The top writes all eight lanes with one write enable, from the registered OR of their
+almost-full flags, so that no lane can take a word that another drops. The credit loop runs
+from a read in tx_clk through the Gray bus, two synchronizer stages, the room flag, the
+registered OR and the framer back to the lane register, about 7.4 ns. In the peak run of the
+testbench, with the PHY clock at core_clk's frequency, a slot is reused every 16 x 0.94 =
+15 ns at a depth of 16, against 7.5 ns at a depth of 8. We therefore use 16 words, and the
+almost-full flag leaves two free entries for the registered OR.
+
+Top partition
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``deskew_release``
+     - hunting or aligned; releases the eight lanes together and checks their marker counts
+   * - ``rx_framer``
+     - drops markers, tracks the half index, discards until the next release after a hunt
+   * - ``rx_crc``
+     - CRC-32C of each half from eight slice partials, then the fold and compare
+   * - ``rx_checker``
+     - sequence check, ACK and NAK extraction, holds a flit until its verdict, receive output
+   * - ``retry_sequencer``
+     - link state, sequence numbers, ACK window, NAK rollback, replay timer
+   * - ``replay_buffer``
+     - eight SRAM wrappers with their address and data registers
+   * - ``tx_framer``
+     - input buffer, header and ACK insertion, TX CRC, marker slots, common write enable
+   * - ``axil_regs``
+     - AXI4-Lite registers, configuration and status
+   * - ``pass_through``
+     - two register stages without reset, latency exactly 2 core cycles
+
+Deskew release
+~~~~~~~~~~~~~~
+
+While hunting, each lane discards words until a marker heads its deskew FIFO. When all eight
+lanes show a marker, the release compares the eight counts. If they are equal it reads all
+eight FIFOs in that cycle and the receiver is aligned. The path from the eight registered
+lane flags to the eight read enables, with the broadcast across the lane row, is one core
+cycle. If the counts differ, all FIFOs are flushed and the hunt starts again.
+
+Once aligned, the eight FIFOs are read together whenever all of them hold a word. A new hunt
+starts on a lane's loss of lock or rx reset, a full FIFO before release, a dropped word, or a
+read in which markers are not on all eight lanes or carry different counts. Each hunt is
+counted in DESKEW_HUNTS, and the receive framer discards the flit in progress.
+
+Replay buffer
+~~~~~~~~~~~~~
+
+The replay buffer holds the last 256 data flits in eight single-port 256 x 128 SRAMs
+(``fakeram_256x128``), four wide by two deep. Column j holds bits [128j+127:128j] of a half,
+which are the words of lanes 2j and 2j+1. Row 0 holds first halves and row 1 second halves,
+and the address is SEQ[7:0]. A new flit's second half is written in row 1 while a replay's
+first half is read from row 0, so a read never meets a write on one macro. Each row has its own
+address register, because the two rows need different addresses in that cycle. The SRAM's read
+data is valid for one cycle only, so it is captured on every read into a register that the
+transmit path can stall on.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Notes
+   * - ``rx_clk[7:0]``
+     - 1.2044
+     - 0.0362
+     - 830.08 MHz + 200 ppm, each asynchronous
+   * - ``tx_clk``
+     - 1.2047
+     - 0.0362
+     - asynchronous to ``core_clk``
+   * - ``core_clk``
+     - 0.9411
+     - 0.0283
+     -
+   * - ``cfg_clk``
+     - 1.8822
+     - 0.0565
+     - exactly twice ``core_clk``, rising edges aligned
+   * - ``scan_clk``
+     - 5.0
+     - 0.150
+     - shift mode only
+
+Hold uncertainty is 0.010 ns on every clock. ``cfg_clk`` is set in the constraints as twice
+the ``core_clk`` period from one variable. The limit of 1.8823 ns would leave edges 0.1 ps apart
+that never realign, so that every path from core to cfg would be timed against 0.1 ps.
+
+There are two modes. In ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In ``shift`` mode
+both are 1, and a ``clock_mux`` at each level puts ``scan_clk`` on every functional clock of
+that level: the lane muxes ``rx_clk``, ``tx_clk`` and ``core_clk``, and the top muxes
+``core_clk``, ``cfg_clk`` and ``tx_clk`` for its own registers. Clock gates take ``scan_en`` on
+their test pin.
+
+Crossings
+~~~~~~~~~
+
+* rx to core goes through the elastic buffer and core to tx through the tx FIFO, both with Gray
+  pointers and two synchronizer stages. Each of the 32 pointer buses is bounded to a path delay
+  of 0.8 ns, and its bit-to-bit skew must stay under 250 ps at both corners.
+* Lane status (lock, lane number error, tx underflow) reaches the core domain through
+  synchronizers, as levels.
+* The lane enable reaches the rx and tx domains through a synchronizer. MARKER_PERIOD is copied
+  into an rx register only while that synchronized enable is low, so it is static whenever the
+  lane runs.
+* ``cfg_clk`` and ``core_clk`` are timed together as related clocks, with no synchronizers.
+  Counters and events live in the core domain and are read by cfg as levels. A cfg write
+  reaches the core as a level and never as a strobe or toggle.
+
+Resets
+------
+
+There are four reset domains, each active low: ``core_rst_n``, ``cfg_rst_n``, ``tx_rst_n`` and
+``rx_rst_n[7:0]``. Each reset asserts asynchronously at a ``reset_sync`` in its own domain and
+is then passed through two ordinary flops, so that every functional register sees a synchronous
+reset whose assertion and release are both timed. The reset synchronizers are the only
+registers with an asynchronous clear, and they stay off the scan chains. The core and tx resets
+are synchronized once at the top and sent to the lanes as registered signals, so that all eight
+lanes leave reset in the same cycle. Each rx reset is synchronized in its own lane.
+
+Each asynchronous FIFO is reset on both sides when either of its domains is. The other domain's
+reset is brought in through its own ``reset_sync`` and two flops, and the read side stops
+reading before the write pointer can return to zero.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - The protocol state, counters, core sides of all FIFOs, the tx sides of the tx FIFOs and
+       the rx sides of the elastic buffers are reset. The tx start drops, so the line sends
+       zeros and the far end loses lock. After release the port starts the link from INIT.
+       ``tx_flit_ready`` and ``rx_flit_valid`` are low. The registers and the pass-through
+       are not affected.
+   * - ``cfg_rst_n``
+     - The registers return to their defaults. The lanes see themselves disabled during the
+       reset, so the link goes down and comes back. The protocol state is kept, so data flits
+       lost meanwhile are replayed. The AXI channels are not ready.
+   * - ``tx_rst_n``
+     - The tx FIFOs (both sides) and the line side of the transmit framer are reset, and the
+       flit in flight is abandoned. ``tx_flit_ready`` is low. After release the transmitter
+       restarts with a marker, the far end relocks and the lost flits are replayed.
+   * - ``rx_rst_n[i]``
+     - Lane i's receive side and the core side of its elastic buffer are reset. The receiver
+       hunts, the flit in progress is discarded, and after the lane relocks the lost flits are
+       replayed.
+
+Every reset must be held for at least 50 ns. That is enough for two synchronizer stages and
+two flops in the slowest clock of any domain that it reaches (4 x 1.2047 ns), for the other
+side of each FIFO to see it through its own synchronizer, and for both FIFO pointers to be
+zero together before either side is released. The resets may be asserted alone or together,
+in any order.
