@@ -1,0 +1,185 @@
+BUILD_DIR ?= build
+NUM_CORES ?= 8
+PROJECT_DIR := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+export PROJECT_DIR BUILD_DIR FLOW_HOME
+
+include tools/tools.mk
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+corner_libs = $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
+SLOW_LIBS := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS := $(call corner_libs,FF)
+SRAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# SOURCES
+COMMON_RTL := $(wildcard rtl/common/*.v)
+LANE_RTL := $(filter-out rtl/common/sram_256x128.v,$(COMMON_RTL)) $(wildcard rtl/lane/*.v)
+TOP_RTL := $(COMMON_RTL) $(wildcard rtl/top/*.v) $(wildcard rtl/lane/*.v)
+LANE_SDC := constraints/pcs_lane_func.sdc
+TOP_SDC := constraints/pcs_top_func.sdc
+SHARED_SDC := constraints/cicada_clocks.tcl
+
+CHECK_LIBS := LIB_FILES="$(SLOW_LIBS)"
+
+LANE := $(BUILD_DIR)/pcs_lane
+TOP := $(BUILD_DIR)/pcs_top
+LANE_RESULTS := $(LANE)/results/asap7/pcs_lane/base
+LANE_VIEW := $(LANE)/views/pcs_lane_slow.lib
+LANE_ABSTRACT := $(LANE)/views/pcs_lane.lef
+TOP_RESULTS := $(TOP)/results/asap7/pcs_top/base
+
+.PHONY: all synth floorplan place model ci clean
+.PHONY: synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
+.PHONY: lane-views check-lane check-top gray-lane equiv-lane early-lane early-top
+.PHONY: cts route final views signoff
+
+all: place
+
+synth: synth-lane synth-top
+floorplan: floorplan-lane floorplan-top
+place: place-lane place-top
+
+# SYNTHESIS
+synth-lane: $(LANE)/synth/pcs_lane.v
+synth-top: $(TOP)/synth/pcs_top.v
+
+$(LANE)/synth/pcs_lane.v: $(LANE_RTL) $(LANE_SDC) constraints/pcs_lane_crossings.tcl $(SHARED_SDC) tools/synthesize.tcl
+	$(call synthesize,pcs_lane,$(LANE_RTL),$(LANE_SDC),$(LANE)/synth)
+
+# The lanes are hardened, so the top is built with pcs_lane as a black box that its slow view
+# times.
+$(TOP)/synth/pcs_top.v: $(TOP_RTL) $(TOP_SDC) constraints/pcs_top_crossings.tcl $(SHARED_SDC) tools/synthesize.tcl $(LANE_VIEW)
+	$(call synthesize,pcs_top,$(TOP_RTL),$(TOP_SDC),$(TOP)/synth,pcs_lane,$(SRAM_LIB) $(LANE_VIEW),$(SRAM_LEF) $(LANE_ABSTRACT))
+
+# LAYOUT
+# The flow starts from the synthesized netlist, and its constraints are read from the
+# repository so that the shared Tcl they source is found. Placement ends with a round of
+# timing repair, whose database is the placed design. TOP_SETTINGS passes flow variables of
+# the top on the command line.
+PLACED := 3_6_place_repair_timing
+$(LANE_RESULTS)/1_2_yosys.v: $(LANE)/synth/pcs_lane.v
+	mkdir -p $(@D)
+	rm -f $(@D)/[1-6]_*
+	cp $< $@
+	echo "source $(PROJECT_DIR)/$(LANE_SDC)" > $(@D)/1_2_yosys.sdc
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP)/synth/pcs_top.v
+	mkdir -p $(@D)
+	rm -f $(@D)/[1-6]_*
+	cp $< $@
+	echo "source $(PROJECT_DIR)/$(TOP_SDC)" > $(@D)/1_2_yosys.sdc
+
+LANE_FLOW := flow/pcs_lane/config.mk $(wildcard flow/pcs_lane/*.tcl) $(wildcard flow/scripts/*.tcl)
+TOP_FLOW := flow/pcs_top/config.mk $(wildcard flow/pcs_top/*.tcl) $(wildcard flow/scripts/*.tcl) $(LANE_ABSTRACT)
+
+floorplan-lane: $(LANE_RESULTS)/1_2_yosys.v
+	$(call layout,pcs_lane,floorplan)
+
+place-lane: $(LANE_RESULTS)/$(PLACED).odb
+
+$(LANE_RESULTS)/$(PLACED).odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_FLOW)
+	rm -f $(LANE_RESULTS)/[2-6]_*
+	$(call layout,pcs_lane,place place_repair_timing)
+
+floorplan-top: $(TOP_RESULTS)/1_2_yosys.v
+	$(call layout,pcs_top,floorplan,$(TOP_SETTINGS))
+
+place-top: $(TOP_RESULTS)/$(PLACED).odb
+
+$(TOP_RESULTS)/$(PLACED).odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_FLOW)
+	rm -f $(TOP_RESULTS)/[2-6]_*
+	$(call layout,pcs_top,place place_repair_timing,$(TOP_SETTINGS))
+
+# SAVED STAGES
+# Each stage is kept as a database and as a DEF, which the early sign-off reads.
+$(LANE_RESULTS)/%.def: $(LANE_RESULTS)/%.odb
+	$(call layout_script,flow/scripts/write_def.tcl,ODB=$< DEF=$@)
+
+$(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
+	$(call layout_script,flow/scripts/write_def.tcl,ODB=$< DEF=$@)
+
+# LANE VIEWS
+# The top is built and placed against the lane's abstract and timing views, taken from the
+# lane's placed design. Each corner's view is written in a session of its own, so that no
+# corner's delays leak into another's.
+lane-views: $(LANE)/views/pcs_lane_slow.lib $(LANE)/views/pcs_lane_typical.lib $(LANE)/views/pcs_lane_fast.lib
+
+$(LANE)/views/pcs_lane_slow.lib $(LANE_ABSTRACT): $(LANE_RESULTS)/$(PLACED).odb
+	mkdir -p $(LANE)/views
+	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(SLOW_LIBS)" DESIGN=pcs_lane CORNER_NAME=slow ODB=$< SDC=$(LANE_SDC) LIBERTY=$(LANE)/views/pcs_lane_slow.lib LEF=$(LANE_ABSTRACT))
+
+$(LANE)/views/pcs_lane_typical.lib: $(LANE_RESULTS)/$(PLACED).odb
+	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(TYPICAL_LIBS)" DESIGN=pcs_lane CORNER_NAME=typical ODB=$< SDC=$(LANE_SDC) LIBERTY=$@)
+
+$(LANE)/views/pcs_lane_fast.lib: $(LANE_RESULTS)/$(PLACED).odb
+	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(FAST_LIBS)" DESIGN=pcs_lane CORNER_NAME=fast ODB=$< SDC=$(LANE_SDC) LIBERTY=$@)
+
+# CHECKS
+# The placed design is held to its constraints, floorplan and scan targets.
+TOP_CHECK_LIBS := LIB_FILES="$(SLOW_LIBS) $(SRAM_LIB) $(LANE_VIEW)"
+
+check-lane: $(LANE_RESULTS)/2_floorplan.def $(LANE_RESULTS)/$(PLACED).def
+	$(call layout_script,scripts/report_timing.tcl,$(CHECK_LIBS) DESIGN=pcs_lane ODB=$(LANE_RESULTS)/$(PLACED).odb SDC=$(LANE_RESULTS)/3_place.sdc REPORT=$(LANE)/timing_place.txt)
+	cat $(LANE)/timing_place.txt | head -8
+	$(call layout_script,scripts/check_placed.tcl,$(CHECK_LIBS) ODB=$(LANE_RESULTS)/$(PLACED).odb SDC=$(LANE_SDC) REPORT=$(LANE)/check_placed.txt)
+	$(call layout_script,scripts/check_floorplan.tcl,$(CHECK_LIBS) LEVEL=pcs_lane STAGE=floorplan CONFIG=flow/pcs_lane/config.mk ODB=$(LANE_RESULTS)/2_floorplan.odb SDC=$(LANE_SDC) REPORT=$(LANE)/check_floorplan.txt)
+	$(call layout_script,scripts/check_floorplan.tcl,$(CHECK_LIBS) LEVEL=pcs_lane STAGE=place CONFIG=flow/pcs_lane/config.mk ODB=$(LANE_RESULTS)/$(PLACED).odb SDC=$(LANE_SDC) REPORT=$(LANE)/check_place.txt)
+
+check-top: $(TOP_RESULTS)/2_floorplan.def $(TOP_RESULTS)/$(PLACED).def
+	$(call layout_script,scripts/report_timing.tcl,$(TOP_CHECK_LIBS) DESIGN=pcs_top ODB=$(TOP_RESULTS)/$(PLACED).odb SDC=$(TOP_RESULTS)/3_place.sdc REPORT=$(TOP)/timing_place.txt)
+	cat $(TOP)/timing_place.txt | head -16
+	$(call layout_script,scripts/check_placed.tcl,$(TOP_CHECK_LIBS) ODB=$(TOP_RESULTS)/$(PLACED).odb SDC=$(TOP_SDC) REPORT=$(TOP)/check_placed.txt)
+	$(call layout_script,scripts/check_floorplan.tcl,$(TOP_CHECK_LIBS) LEVEL=pcs_top STAGE=floorplan CONFIG=flow/pcs_top/config.mk ODB=$(TOP_RESULTS)/2_floorplan.odb SDC=$(TOP_SDC) REPORT=$(TOP)/check_floorplan.txt)
+	$(call layout_script,scripts/check_floorplan.tcl,$(TOP_CHECK_LIBS) LEVEL=pcs_top STAGE=place CONFIG=flow/pcs_top/config.mk ODB=$(TOP_RESULTS)/$(PLACED).odb SDC=$(TOP_SDC) REPORT=$(TOP)/check_place.txt)
+
+# GRAY POINTER BUSES
+# Delay and bit-to-bit skew of every pointer bus at the slow and fast corners.
+gray-lane: $(LANE_RESULTS)/$(PLACED).odb
+	$(call layout_script,scripts/report_gray_buses.tcl,LIB_FILES="$(SLOW_LIBS)" ODB=$< SDC=$(LANE_SDC) REPORT=$(LANE)/gray_buses_slow.txt)
+	$(call layout_script,scripts/report_gray_buses.tcl,LIB_FILES="$(FAST_LIBS)" ODB=$< SDC=$(LANE_SDC) REPORT=$(LANE)/gray_buses_fast.txt)
+	cat $(LANE)/gray_buses_slow.txt $(LANE)/gray_buses_fast.txt
+
+# EQUIVALENCE
+# The placed lane, scan flops and buffers included, against its RTL.
+equiv-lane: $(LANE_RESULTS)/$(PLACED).odb
+	$(call layout_script,flow/scripts/write_netlist.tcl,ODB=$< DROP_PORTS="scan_out*" NETLIST=$(LANE)/$(PLACED).v)
+	$(call equivalence,pcs_lane,$(LANE_RTL),$(LANE)/$(PLACED).v,$(LANE)/equiv,core_clk rx_clk tx_clk scan_clk,$(LANE)/synth/stages)
+
+# EARLY SIGN-OFF
+early-lane: $(LANE_RESULTS)/$(PLACED).def
+	signoff run signoff/pcs_lane.toml -D build=$(BUILD_DIR) --early $<
+
+early-top: $(TOP)/synth/pcs_top.v lane-views
+	signoff run signoff/pcs_top.toml -D build=$(BUILD_DIR) --early $<
+
+# CONTINUOUS INTEGRATION
+# Synthesis and placement of the lane with its checks, equivalence, and the early sign-off of
+# both levels.
+define timed
+	@start=$$(date +%s); $(MAKE) --no-print-directory $(1) && echo "CI $(1): $$(( $$(date +%s) - start )) s"
+endef
+
+ci:
+	$(call timed,place-lane)
+	$(call timed,check-lane)
+	$(call timed,equiv-lane)
+	$(call timed,early-lane)
+	$(call timed,early-top)
+
+# LATER STAGES
+cts route final views signoff:
+	@echo "$@: not part of the flow yet"; false
+
+# MODELS
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(LANE) $(TOP)

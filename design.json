@@ -1,0 +1,160 @@
+{
+  "top": "pcs_top",
+  "files": [
+    "rtl/common/clock_gate.v",
+    "rtl/common/clock_mux.v",
+    "rtl/common/reset_pipe.v",
+    "rtl/common/reset_sync.v",
+    "rtl/common/sync_cell.v",
+    "rtl/common/sram_256x128.v",
+    "rtl/lane/block_lock.v",
+    "rtl/lane/gearbox.v",
+    "rtl/lane/descrambler.v",
+    "rtl/lane/marker_detect.v",
+    "rtl/lane/elastic_buffer.v",
+    "rtl/lane/deskew_fifo.v",
+    "rtl/lane/tx_scrambler.v",
+    "rtl/lane/tx_fifo.v",
+    "rtl/lane/pcs_lane.v",
+    "rtl/top/crc32c_slice.v",
+    "rtl/top/crc32c_advance.v",
+    "rtl/top/deskew_release.v",
+    "rtl/top/rx_framer.v",
+    "rtl/top/rx_crc.v",
+    "rtl/top/rx_checker.v",
+    "rtl/top/retry_sequencer.v",
+    "rtl/top/replay_buffer.v",
+    "rtl/top/tx_framer.v",
+    "rtl/top/tx_start.v",
+    "rtl/top/axil_regs.v",
+    "rtl/top/pass_through.v",
+    "rtl/top/pcs_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.9411,
+      "target_ns": 0.9411
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.8822,
+      "target_ns": 1.8822
+    },
+    {
+      "port": "rx_clk[0]",
+      "period_ns": 1.2044,
+      "target_ns": 1.2044
+    },
+    {
+      "port": "rx_clk[1]",
+      "period_ns": 1.2044,
+      "target_ns": 1.2044
+    },
+    {
+      "port": "rx_clk[2]",
+      "period_ns": 1.2044,
+      "target_ns": 1.2044
+    },
+    {
+      "port": "rx_clk[3]",
+      "period_ns": 1.2044,
+      "target_ns": 1.2044
+    },
+    {
+      "port": "rx_clk[4]",
+      "period_ns": 1.2044,
+      "target_ns": 1.2044
+    },
+    {
+      "port": "rx_clk[5]",
+      "period_ns": 1.2044,
+      "target_ns": 1.2044
+    },
+    {
+      "port": "rx_clk[6]",
+      "period_ns": 1.2044,
+      "target_ns": 1.2044
+    },
+    {
+      "port": "rx_clk[7]",
+      "period_ns": 1.2044,
+      "target_ns": 1.2044
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 1.2047,
+      "target_ns": 1.2047
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pcs_tb",
+    "files": [
+      "tb/pcs_model_pkg.sv",
+      "tb/pcs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/10fs",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=peak +seed=2",
+      "+test=line_errors +seed=3",
+      "+test=replay_window +seed=4",
+      "+test=resets +seed=5",
+      "+test=link_start +seed=6",
+      "+test=lanes +seed=7",
+      "+test=registers +seed=8"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/pcs_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "pcs_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pcs_top/config.mk",
+    "sdc": [
+      "constraints/pcs_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_flit_cycles",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
