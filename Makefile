@@ -167,11 +167,17 @@ define timed
 endef
 
 ci:
+	$(call timed,function)
 	$(call timed,place-lane)
 	$(call timed,check-lane)
 	$(call timed,equiv-lane)
 	$(call timed,early-lane)
 	$(call timed,early-top)
+
+# FUNCTION
+# Design description, testbench and mutants, judged by sign-off on the RTL.
+function:
+	signoff run signoff/pcs_top.toml -D build=$(BUILD_DIR) --only lock,design,bench,mutants
 
 # LATER STAGES
 cts route final views signoff:
