@@ -187,3 +187,49 @@ Second reading
      - moderate
      - No toggle crossings: every cfg write reaches the core as a level
      - Run ``resets`` (core and cfg resets alone after register writes)
+
+Changes after the first synthesis and the protocol models
+---------------------------------------------------------
+
+Each change below alters the plan, so it was read against the requirements in the same way,
+with the case that made it necessary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR25
+     - The first lane synthesis holds about 4,150 flops at a depth of 24 and 4,550 at 30, more
+       than four chains of 1,000
+     - moderate
+     - Five chains in each lane; the top's first synthesis holds 11,470 flops of its own, so it
+       has 12 chains, and 40 + 12 = 52 scan ports
+     - Scan stitching report and the scan shift simulation
+   * - DR26
+     - At the planned depth of 24 the receiver tolerates about 21 words (25 ns) of skew, short of
+       the 29 ns planned
+     - moderate
+     - Deskew depth 30 (the largest allowed), 26 words (31.3 ns) tolerated in every case; the
+       minimum marker period rises from 57 to 69
+     - Run ``lanes`` at 26, 27 and 30 words of skew, all runs at M = 69
+   * - DR27
+     - With INIT and INIT_ACK alone, a port reset while the far end still answers its previous
+       INIT takes an old answer as the reply, and a data flit sent before the reset is delivered
+       as the new sequence 0 (protocol model of the messages)
+     - serious
+     - A 2-bit link epoch in INIT, INIT_ACK and ordinary flits, kept through a core reset; a port
+       in INIT or INIT_ACK trusts only flits that echo its epoch
+     - Protocol model of the messages (3 restarts per port); run ``link_start`` (crafted stale
+       answers)
+   * - DR28
+     - Four restarts in a row whose INIT flits are all lost bring the 2-bit epoch back to a value
+       that the far end still echoes
+     - minor
+     - None: each restart sends INIT for as long as the port stays in INIT, so every one of them
+       must be lost; stated in the specification
+     - Protocol model fails at 4 restarts per port and holds at 3

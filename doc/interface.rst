@@ -181,8 +181,8 @@ Test
      - 1 while shifting
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 50
-     - chains [5i+4:5i] belong to lane i, chains [49:40] to the top
+     - 52
+     - chains [5i+4:5i] belong to lane i, chains [51:40] to the top
 
 AXI4-Lite
 ---------

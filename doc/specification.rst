@@ -105,10 +105,10 @@ byte b of half h is in bits [8(b-64h)+7 : 8(b-64h)].
      - link start answer
    * - [25:24]
      - EPOCH
-     - the sender's link epoch, in INIT and INIT_ACK flits
+     - the sender's link epoch in INIT and INIT_ACK flits, 0 in other flits
    * - [27:26]
      - ECHO
-     - in INIT_ACK flits, the far end's epoch as last learned
+     - the far end's epoch as last learned, in INIT_ACK and ordinary flits, 0 in INIT flits
    * - [31:28]
      -
      - reserved, sent as 0 and ignored
@@ -139,34 +139,38 @@ A port starts in INIT after a core reset and stays there while CTRL.LINK_RESTART
      - INIT, or INIT_ACK that echoes the port's epoch: to INIT_ACK
    * - INIT_ACK
      - null flits with INIT_ACK = 1
-     - INIT_ACK that echoes the port's epoch, or an ordinary flit: to RUN
+     - INIT_ACK of the learned epoch, or an ordinary flit, that echoes the port's epoch: to RUN
    * - RUN
      - data and null flits
-     - INIT received: clear, to INIT_ACK
+     - INIT, or INIT_ACK of an epoch other than the learned one: clear, to INIT_ACK
 
 An ordinary flit has INIT = INIT_ACK = 0. Clearing sets the next sequence number, the oldest
 unacknowledged number and the expected number to 0 and the ACK to send to 1023 (expected - 1),
 re-arms the NAK and stops both timers. Unacknowledged flits that are discarded by a clear in
 RUN are counted in INIT_DROPPED. An ordinary data flit that moves the port from INIT_ACK to RUN
-is handled as in RUN. Data flits received in INIT are dropped silently. INIT_ACK received in
-RUN is ignored, so answers still in flight after a restart never clear a running port. Only
-INIT does, and a port sends INIT only after its own core reset or restart.
+is handled as in RUN. Data flits received in INIT are dropped silently, and so are ordinary
+flits received in INIT_ACK whose echo is not the port's epoch. INIT_ACK of the learned epoch
+received in RUN is ignored, so answers still in flight after a restart never clear a running
+port.
 
 Sending ACK = 1023 at the start matters. With ACK = 0 the far end would free flit 0 before it
 arrived, and a corrupted first flit would be lost.
 
 Each port keeps a 2-bit link epoch, which advances by one each time the port enters INIT. It is
-cleared by a cfg reset and kept through a core reset. INIT flits carry the epoch. Each port also
-keeps the far end's epoch, learned from every INIT and from every INIT_ACK that it accepts, and
-INIT_ACK flits carry both the sender's epoch and that echo. A port in INIT or INIT_ACK accepts an
-INIT_ACK only when the echo equals its own epoch. A port in INIT_ACK that receives INIT with an
-epoch other than the one it learned clears again, because the far end has restarted once more.
+cleared by a cfg reset and kept through a core reset. Each port also keeps the far end's epoch,
+learned from every INIT and from every INIT_ACK that it acts on. A port in INIT or INIT_ACK
+trusts only flits that echo its own epoch. An INIT or INIT_ACK with an epoch other than the
+learned one means that the far end has restarted again, so a port in INIT_ACK clears again and
+stays there, and a port in RUN clears and moves to INIT_ACK.
 
-The echo closes a hole that the protocol model found. Without it, a port that is reset while
-the far end still answers its previous INIT takes one of those old answers as a reply, the far
-end never clears, and a data flit sent before the reset is delivered as the new sequence 0. An
-old answer can only be mistaken for a new one after four restarts in a row whose INIT flits were
-all lost, and after a cfg and core reset together, when the epoch starts again from 0.
+The epoch closes holes that the protocol model found. Without the echo in INIT_ACK, a port that
+is reset while the far end still answers its previous INIT takes one of those old answers as a
+reply, and a data flit sent before the reset is delivered as the new sequence 0. Without the
+echo in ordinary flits, a port that leaves INIT on a stale INIT takes a data flit that the far
+end sent before it cleared. Without the epoch test on INIT_ACK in RUN, such a port and a running
+far end wait for each other forever. An old answer can still be mistaken for a new one after
+four restarts in a row whose INIT flits were all lost, and after a cfg and core reset together,
+when the epoch starts again from 0.
 
 Receiver
 ~~~~~~~~
@@ -347,6 +351,54 @@ address register, because the two rows need different addresses in that cycle. T
 data is valid for one cycle only, so it is captured on every read into a register that the
 transmit path can stall on.
 
+Transmit framer
+~~~~~~~~~~~~~~~
+
+The framer writes one half to all eight lanes in every cycle in which the registered OR of
+their almost-full flags allows it. A data flit starts only when both of its halves are held,
+and a null flit fills every slot that has nothing else, so the tx FIFOs never run dry. Marker
+slots come every M words, counted in writes. While all eight lane enables are 0, and during a
+core or tx reset, the framer copies MARKER_PERIOD and holds its marker grid at the start. The
+flit in flight is finished and filler words keep the FIFOs fed, and the first slot after the
+hold is a marker with count 0, so the far end can lock at once on the new period.
+
+A replayed flit starts only when both replay rows hold it, and its second half then always goes
+in the next slot. A long replay therefore runs at one flit every 4 core cycles, with a null flit
+between replayed flits. That is slower than the line, but replays are rare and new flits run at
+one half per cycle.
+
+Latencies
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Limit (core cycles)
+     - Design (core cycles)
+   * - Common read of a flit's last half to the CRC verdict at the sequencer
+     - 6
+     - 3
+   * - CRC-qualified NAK at the sequencer to the first replayed half in the SRAM read register
+     - 4
+     - 3
+   * - Rollback of the replay pointer to the SRAM address register
+     - 1
+     - 1
+   * - Eight lane flags to the eight deskew read enables
+     - 1
+     - 1
+   * - ``pt_in`` to ``pt_out``
+     - exactly 2
+     - 2
+
+The verdict takes one cycle to register the eight lane words in the receive framer, one for the
+slice partials, and one for the fold and compare, whose result is the sequencer's input. The
+NAK is taken in its cycle of arrival, the address register is loaded at its end, the macro reads
+in the next cycle and its output is captured in the one after. The deskew release compares the
+marker counts one cycle early, so the loop from the lane flags to the read enables holds only
+the AND of eight flags and the broadcast across the lane row.
+
 Clocks and modes
 ----------------
 
@@ -447,3 +499,139 @@ two flops in the slowest clock of any domain that it reaches (4 x 1.2047 ns), fo
 side of each FIFO to see it through its own synchronizer, and for both FIFO pointers to be
 zero together before either side is released. The resets may be asserted alone or together,
 in any order.
+
+Port budgets
+------------
+
+Every top-level budget is a func-mode budget against the mean clock arrival at the port
+registers, with a minimum delay of 0, a BUFx2_ASAP7_75t_R driver and a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Clock
+     - Budget (ps)
+   * - ``phy_rx_data``
+     - ``rx_clk[i]``
+     - 540 in
+   * - ``phy_tx_data``
+     - ``tx_clk``
+     - 540 out
+   * - ``rx_flit_*``, ``tx_flit_*``
+     - ``core_clk``
+     - 470 in and out
+   * - ``pt_in_*``, ``pt_out_*``
+     - ``core_clk``
+     - 520 in and out
+   * - ``s_axi_*``
+     - ``cfg_clk``
+     - 750 in and out
+
+The lane's budgets are derived from the top's. The PHY ports get the top's 540 ps plus 30 ps for
+the top's port buffer and the short wire down to the lane. The lane's core outputs come straight
+from flops and keep 160 ps from the clock to the pin, so 941 - 28 - 160 = 753 ps lie outside.
+Core inputs other than the common read are registered at the top and broadcast along the lane
+row, so the top and the lane take half the period each (470 ps, and 602 ps for the tx inputs on
+``tx_clk``). The common read closes the release loop: 160 ps from the lane flags to the lane pins,
+450 ps at the top for the AND tree and the broadcast across half the row, and 303 ps left in the
+lane to its registers, so its input delay is 610 ps. The cfg inputs are static while they are
+used and are bounded as crossings.
+
+Floorplan
+---------
+
+The lane's first synthesis gives 9,879 cells, of which 4,557 are flops, in 1,930 um^2. With the
+scan flops and taps that is about 2,300 um^2, which at 58% needs 3,966 um^2 of core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Aspect
+     - Utilization
+   * - ``pcs_lane``
+     - 30.78 x 134.73
+     - 29.70 x 133.65
+     - 1:4.4
+     - 58.0%
+   * - ``pcs_top``
+     - 419.63 x 250.29
+     - 410.99 x 241.65
+     - 1.68:1
+     - 52.3%
+
+In the lane the PHY pins are on the south edge and the core pins on the north edge, on M5. The
+receive logic is placed in the south part and the core logic in the north, with the FIFOs
+between them, so every Gray bus is short. Signals use M2 to M6, and the supply pins are M6
+straps.
+
+At the top the eight lanes form a row 4.32 um above the bottom of the core, in PHY lane order
+with ``u_lane0`` at the west. The lane origins lie on a 1.728 um grid, which holds whole sites
+and whole M4 to M7 tracks, and a pitch of 39.74 um leaves channels of 8.96 um. The top's own
+38,077 synthesized cells take 6,905 um^2 with scan flops. With the lanes (33,176 um^2) and the
+SRAMs (11,236 um^2) that is 51,317 um^2, which at 52% needs 98,700 um^2 of core. Each SRAM column pair stands 7.83 um above its two lanes, the row 0 macro mirrored over the
+west lane and the row 1 macro over the east lane, so that their pins face a shared channel of
+37.08 um that holds the replay data registers. The pass-through's first stage is placed near the
+west edge (x of about 40 um) and its second near the east edge (x of about 377 um), and
+``deskew_release`` sits at the middle of the lane row's north edge. Flit pins sit above their
+lane slices, and the AXI, clock and test pins at the middle of the north edge.
+
+The horizontal tracks were counted at each vertical cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - M2
+     - M4
+     - M6
+   * - Margins and lane channels
+     - 5,592
+     - 5,214
+     - about 3,750
+   * - Through an SRAM column
+     - 760
+     - 657
+     - 1,706, of which about 1,230 cross the SRAM band
+   * - Through an SRAM pair's pin channel
+     - 2,612
+     - 2,407
+     - 1,706
+
+Over the SRAM band the pass-through (513 wires) and the CRC partials (192) fit in the 1,230 M6
+tracks with room for the rest. The lanes block M1 to M6, so horizontal wires cross a lane column
+only below the lane row or above it. The top routes on M2 to M7 and carries power on M8 and M9.
+
+Clock trees
+-----------
+
+Each domain gets its own tree: ``rx_clk`` inside each lane, ``tx_clk`` and ``core_clk`` in the
+lanes and at the top, and ``cfg_clk`` at the top. Each passes the level's scan clock mux first.
+The limits are 80 ps of skew per domain within a partition, 100 ps on ``core_clk`` across all
+partitions and the top, an insertion delay of at most 350 ps on ``rx_clk`` and 600 ps on
+``tx_clk`` and ``core_clk`` from the block pin, and port registers within 30 ps of their mean
+arrival. The SRAM clock pins hang on the register tree, and the top's tree is balanced to the
+insertion delay in the lane views.
+
+Power
+-----
+
+The static IR limit of 3% per rail is shared as 0.5% inside a lane and 2.5% at the top, since
+the drops add. In the lane the grid runs on M1 rails and M6 straps, which are also its supply
+pins. At the top, M7 straps land on the lanes' M6 pins and the SRAMs are joined from M4 to M5,
+under a mesh on M8 and M9. Supply enters at source points along the M9 straps under each bump
+pad, at a 50 um bump pitch with 16 um pads (an assumption stated in the integration notes). Each
+SRAM is counted at 6 mW. SLVT cells are kept under 35% of the cells; the first builds use LVT and
+RVT only.
+
+Scan
+----
+
+A chain holds at most 1,000 flops. Each lane has about 4,550 flops in five chains of 909 to 910,
+and the top's 11,470 flops of its own make twelve chains of at most 956, so the top has
+40 + 12 = 52 scan ports. Flops become scan flops after the floorplan and are stitched by location
+after the first global placement, in bands per clock domain. The reset synchronizers stay off the
+chains, and no chain ends on a synchronizer's first stage.

@@ -55,6 +55,21 @@ module tx_framer (
   // CRC of bytes 0..123 from an all-zero flit, with the initial value and final XOR
   localparam [31:0] CRC_CONSTANT = 32'hD71BD364;
 
+  // INPUT STAGE
+  // Each port bit drives exactly one flop with no logic in front, so that the
+  // input delay of the flit stream ends here and not at the buffer enables.
+  reg [511:0] in_data_q;
+  reg         in_valid_q;
+  reg         in_last_q;
+  reg         in_ready_q;     // ready seen at the port in the cycle of the half
+  reg         second_armed_q; // a second half in the stage completes a flit
+
+  always @(posedge clk) begin
+    in_data_q <= tx_flit_data;
+    in_valid_q <= tx_flit_valid;
+    in_last_q <= tx_flit_last;
+  end
+
   // INPUT BUFFER
   // Two flit slots. A first half always opens the write slot again, so an
   // incomplete flit is overwritten; a second half without a first is dropped.
@@ -68,11 +83,18 @@ module tx_framer (
   reg         have_first_q;
   reg         ready_q;
 
-  wire accept = tx_flit_valid & tx_flit_ready;
-  wire accept_first = accept & ~tx_flit_last;
-  wire accept_second = accept & tx_flit_last & have_first_q;
+  wire accept = in_valid_q & in_ready_q;
+  wire accept_first = accept & ~in_last_q;
+  wire accept_second = in_valid_q & in_last_q & second_armed_q;
 
   wire [1:0] flits_next = flits_q + {1'b0, accept_second} - {1'b0, issue_new1};
+  wire       have_first_next = accept_first | (have_first_q & ~accept_second);
+
+  // The half taken at the port in this cycle is written one cycle later, after
+  // ready has been registered. Ready therefore keeps a slot free for it whenever
+  // it can complete a flit.
+  wire second_armed_next = tx_flit_ready & have_first_next;
+  wire room_next = (flits_next == 2'd0) | ((flits_next == 2'd1) & ~second_armed_next);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -81,13 +103,14 @@ module tx_framer (
       flits_q <= 2'd0;
       have_first_q <= 1'b0;
       ready_q <= 1'b0;
+      in_ready_q <= 1'b0;
+      second_armed_q <= 1'b0;
     end else begin
       flits_q <= flits_next;
-      ready_q <= line_rst_n & (flits_next != 2'd2);
-      if (accept_first)
-        have_first_q <= 1'b1;
-      else if (accept_second)
-        have_first_q <= 1'b0;
+      have_first_q <= have_first_next;
+      ready_q <= line_rst_n & room_next;
+      in_ready_q <= tx_flit_ready;
+      second_armed_q <= second_armed_next;
       if (accept_second)
         write_slot_q <= ~write_slot_q;
       if (issue_new1)
@@ -97,16 +120,21 @@ module tx_framer (
 
   always @(posedge clk) begin
     if (accept_first & ~write_slot_q)
-      first0_q <= tx_flit_data;
+      first0_q <= in_data_q;
     if (accept_first & write_slot_q)
-      first1_q <= tx_flit_data;
+      first1_q <= in_data_q;
     if (accept_second & ~write_slot_q)
-      second0_q <= tx_flit_data;
+      second0_q <= in_data_q;
     if (accept_second & write_slot_q)
-      second1_q <= tx_flit_data;
+      second1_q <= in_data_q;
   end
 
   assign tx_flit_ready = ready_q & line_rst_n;
+
+  // A second half in the stage completes the flit in the read slot when the
+  // buffer holds no whole flit, so that flit may start at once. The stage is
+  // written into the buffer at the end of this cycle, before half 1 is read.
+  wire flit_held = (flits_q != 2'd0) | accept_second;
 
   wire [511:0] buffer_first = read_slot_q ? first1_q : first0_q;
   wire [511:0] buffer_second = read_slot_q ? second1_q : second0_q;
@@ -161,7 +189,7 @@ module tx_framer (
   wire start = slot & ~half_one_q;
   wire send_null = (link_state != LINK_RUN) | issue_hold;
 
-  assign issue_new0 = start & ~send_null & ~replay_active & new_allowed & (flits_q != 2'd0);
+  assign issue_new0 = start & ~send_null & ~replay_active & new_allowed & flit_held;
   // A replayed flit starts only when both rows hold it, so that its half 1 can
   // follow in the next slot. Otherwise a null flit fills the slot.
   assign issue_replay0 = start & ~send_null & replay_active & replay_ready0 & replay_ready1;
