@@ -23,6 +23,7 @@ COMMON_RTL := $(wildcard rtl/common/*.v)
 LANE_RTL := $(filter-out rtl/common/sram_256x128.v,$(COMMON_RTL)) $(wildcard rtl/lane/*.v)
 TOP_RTL := $(COMMON_RTL) $(wildcard rtl/top/*.v) $(wildcard rtl/lane/*.v)
 LANE_SDC := constraints/pcs_lane_func.sdc
+LANE_VIEW_SDC := constraints/pcs_lane_views.sdc
 TOP_SDC := constraints/pcs_top_func.sdc
 SHARED_SDC := constraints/cicada_clocks.tcl
 
@@ -108,18 +109,20 @@ $(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
 # LANE VIEWS
 # The top is built and placed against the lane's abstract and timing views, taken from the
 # lane's placed design. Each corner's view is written in a session of its own, so that no
-# corner's delays leak into another's.
+# corner's delays leak into another's. The views carry the arcs of both modes.
 lane-views: $(LANE)/views/pcs_lane_slow.lib $(LANE)/views/pcs_lane_typical.lib $(LANE)/views/pcs_lane_fast.lib
 
-$(LANE)/views/pcs_lane_slow.lib $(LANE_ABSTRACT): $(LANE_RESULTS)/$(PLACED).odb
+VIEW_INPUTS := $(LANE_RESULTS)/$(PLACED).odb $(LANE_VIEW_SDC) $(LANE_SDC) $(SHARED_SDC) flow/scripts/write_views.tcl
+
+$(LANE)/views/pcs_lane_slow.lib $(LANE_ABSTRACT): $(VIEW_INPUTS)
 	mkdir -p $(LANE)/views
-	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(SLOW_LIBS)" DESIGN=pcs_lane CORNER_NAME=slow ODB=$< SDC=$(LANE_SDC) LIBERTY=$(LANE)/views/pcs_lane_slow.lib LEF=$(LANE_ABSTRACT))
+	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(SLOW_LIBS)" DESIGN=pcs_lane CORNER_NAME=slow ODB=$< SDC=$(LANE_VIEW_SDC) LIBERTY=$(LANE)/views/pcs_lane_slow.lib LEF=$(LANE_ABSTRACT))
 
-$(LANE)/views/pcs_lane_typical.lib: $(LANE_RESULTS)/$(PLACED).odb
-	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(TYPICAL_LIBS)" DESIGN=pcs_lane CORNER_NAME=typical ODB=$< SDC=$(LANE_SDC) LIBERTY=$@)
+$(LANE)/views/pcs_lane_typical.lib: $(VIEW_INPUTS)
+	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(TYPICAL_LIBS)" DESIGN=pcs_lane CORNER_NAME=typical ODB=$< SDC=$(LANE_VIEW_SDC) LIBERTY=$@)
 
-$(LANE)/views/pcs_lane_fast.lib: $(LANE_RESULTS)/$(PLACED).odb
-	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(FAST_LIBS)" DESIGN=pcs_lane CORNER_NAME=fast ODB=$< SDC=$(LANE_SDC) LIBERTY=$@)
+$(LANE)/views/pcs_lane_fast.lib: $(VIEW_INPUTS)
+	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(FAST_LIBS)" DESIGN=pcs_lane CORNER_NAME=fast ODB=$< SDC=$(LANE_VIEW_SDC) LIBERTY=$@)
 
 # CHECKS
 # The placed design is held to its constraints, floorplan and scan targets.
@@ -185,6 +188,7 @@ cts route final views signoff:
 
 # MODELS
 model:
+	command -v rumur > /dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	$(MAKE) -C model
 
 clean:

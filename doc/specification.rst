@@ -336,8 +336,15 @@ cycle. If the counts differ, all FIFOs are flushed and the hunt starts again.
 
 Once aligned, the eight FIFOs are read together whenever all of them hold a word. A new hunt
 starts on a lane's loss of lock or rx reset, a full FIFO before release, a dropped word, or a
-read in which markers are not on all eight lanes or carry different counts. Each hunt is
-counted in DESKEW_HUNTS, and the receive framer discards the flit in progress.
+read in which markers are not on all eight lanes or carry different counts. The receive framer
+then discards the flit in progress. While hunting, a full FIFO or markers of unequal counts also
+flush all lanes and start again, but only while every lane is locked and out of reset. While a
+lane is unlocked or in reset, all lanes are held flushed until it is ready.
+
+DESKEW_HUNTS counts each fault that starts a hunt: one for a fault while aligned, and one for
+each failed release while all lanes are ready (a full FIFO or unequal counts). Waiting for a lane
+to lock is not counted again, and the first alignment after a core reset is not counted. A
+single lane's loss of lock and relock therefore adds exactly 1.
 
 Replay buffer
 ~~~~~~~~~~~~~
@@ -620,9 +627,11 @@ Power
 -----
 
 The static IR limit of 3% per rail is shared as 0.5% inside a lane and 2.5% at the top, since
-the drops add. In the lane the grid runs on M1 rails and M6 straps, which are also its supply
-pins. At the top, M7 straps land on the lanes' M6 pins and the SRAMs are joined from M4 to M5,
-under a mesh on M8 and M9. Supply enters at source points along the M9 straps under each bump
+the drops add. In the lane the grid runs on M1 and M2 rails with M5 and M6 straps at a 5.4 um
+pitch, and the M6 straps are also its supply pins. At the top the rails and the M5 to M7 straps
+run at a 10.8 um pitch, the M7 straps land on the lanes' M6 pins, the SRAMs are joined from M4 to
+M5, and a mesh of 1.6 um straps on M8 and M9 at a 25 um pitch carries the supply across the
+block. Supply enters at source points along the M9 straps under each bump
 pad, at a 50 um bump pitch with 16 um pads (an assumption stated in the integration notes). Each
 SRAM is counted at 6 mW. SLVT cells are kept under 35% of the cells; the first builds use LVT and
 RVT only.

@@ -1,0 +1,44 @@
+Integration notes
+=================
+
+These notes are for the team that places ``pcs_top`` in the switch. The ports and registers are
+in the Cicada-PCS interface note, and the budgets in the specification, section Port budgets.
+
+Placement and pins
+------------------
+
+* The block is a rectangle of 419.63 x 250.29 um. Its north and south pins are on M5 and its
+  west and east pins on M4, and its power is on M8 and M9.
+* The PHY pins (``phy_rx_data``, ``phy_tx_data``, ``rx_clk``, ``rx_rst_n``, ``tx_clk``,
+  ``tx_rst_n``) are on the south edge, each lane's group above the lane that uses it, in PHY
+  lane order with lane 0 at the west.
+* The flit streams are on the north edge above their lane slices. The AXI4-Lite port, the core
+  and cfg clocks and resets, and the test pins are at the middle of the north edge.
+* ``pt_in`` enters on the west edge and ``pt_out`` leaves on the east edge, spread over the
+  block's height. The bus belongs to the neighbouring port group and passes through two
+  registers without reset.
+
+Clocks and resets
+-----------------
+
+* ``cfg_clk`` must be ``core_clk`` divided by two, with rising edges aligned. The two are timed
+  together and no synchronizer lies between them.
+* ``rx_clk[i]`` and ``tx_clk`` are asynchronous to each other and to ``core_clk``.
+* Every reset is active low and may be asserted asynchronously. Each must be held for at least
+  50 ns.
+* ``scan_mode`` and ``scan_en`` must be 0 in functional operation.
+
+Power
+-----
+
+The IR limit is shared as 0.5% inside each lane and 2.5% at the top. The top's grid was
+designed for bumps at a 50 um pitch with 16 um pads, with supply entering along the M9 straps
+under each pad. That pitch and pad size are an assumption of this block: a coarser bump map needs
+the drop to be checked again. Each SRAM is counted at 6 mW.
+
+Deliverables
+------------
+
+GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and SDC of both levels, the pin orders and
+the Gray pointer bus report are built by ``make``. At this stage of the work only the placed
+databases and the lane's placed views exist.

@@ -1,0 +1,99 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner (SS) in func mode
+with placement parasitics and ideal clocks unless a row says otherwise; hold is at the same
+corner. Overflow is from global routing and DRC from detailed routing, neither of which has run
+yet. The commit is the one whose files the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um^2)
+     - Commit
+     - Record
+   * - R01
+     - pcs_lane
+     - synthesis, depth 24
+     - +94 (estimate)
+     - 0
+     -
+     -
+     -
+     - 1,755
+     - before cc47cef (depth 24)
+     - `sizing <sizing.rst>`__
+   * - R02
+     - pcs_lane
+     - synthesis, depth 30
+     - -108 (estimate)
+     -
+     -
+     -
+     -
+     - 1,930
+     - cc47cef
+     - `sizing <sizing.rst>`__
+   * - R03
+     - pcs_top
+     - synthesis
+     - -59 (estimate)
+     -
+     -
+     -
+     -
+     - 35,843 with the SRAMs
+     - 24f48fd
+     - `sizing <sizing.rst>`__
+   * - R04
+     - pcs_lane
+     - placement
+     - +41.2 (core_clk)
+     - 0
+     - +18.2
+     -
+     -
+     - 2,379 placed
+     - 33cefc3
+     - `lane placement <lane_placement.rst>`__
+   * - R05
+     - pcs_top
+     - placement
+     - -98.4 (core_clk)
+     - -20,400
+     - +46
+     -
+     -
+     -
+     - before 60b7895
+     - `top placement <top_placement.rst>`__
+   * - B01
+     - pcs_top
+     - testbench on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - before 24f48fd
+     - `bench faults <bench_faults.rst>`__
+   * - M01
+     - pcs_top
+     - mutants on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - 33cefc3
+     - `mutants <mutants.rst>`__
