@@ -117,8 +117,8 @@ Bytes 4 to 123 are payload and bytes 124 to 127 hold the CRC-32C of bytes 0 to 1
 significant byte first. The CRC is the usual Castagnoli CRC (reflected polynomial 0x82F63B78,
 initial value and final XOR 0xFFFFFFFF). It is computed as eight 64-bit slice partials per
 half, which are folded into one value, so each lane's slice of the tree sits above its own
-lane. When the switch core has nothing to send, null flits fill the line. They carry ACK, NAK,
-INIT and INIT_ACK, are protected by the CRC like data flits, and are never stored for replay.
+lane. When the switch core has nothing to send, null flits fill the line. Their SEQ and payload are
+zero. They carry ACK, NAK, INIT and INIT_ACK, are protected by the CRC like data flits, and are never stored for replay.
 
 Link protocol
 -------------
@@ -186,6 +186,7 @@ Only flits with a good CRC are looked at. Nothing in a flit with a bad CRC is ac
   accepted, or NAK_TIMEOUT core cycles after the NAK was sent.
 * Every flit sent carries ACK = expected - 1. A scheduled NAK is sent as NAK = 1 on the next
   flit of any kind.
+* In INIT no NAK is scheduled, since nothing is expected yet. A clear cancels a scheduled NAK.
 
 Sender
 ~~~~~~
@@ -194,12 +195,25 @@ Sender
   outside it is ignored, and so is the NAK that it comes with.
 * A valid ACK frees flits up to a (oldest = a + 1).
 * A valid NAK also rolls back to a + 1 and replays up to next - 1. The replay waits for the flit
-  in flight and then takes precedence over new flits. A NAK during a replay rolls back again.
+  in flight and then takes precedence over new flits. A NAK during a replay rolls back again. A
+  valid NAK with a = next - 1 has nothing to replay and only acts as an ACK.
 * The replay timer counts core cycles while flits are unacknowledged and restarts when oldest
-  advances or a replay starts. At REPLAY_TIMEOUT it starts a replay from the oldest flit, which
-  covers a lost NAK and a lost tail of flits.
+  advances or a replay starts. One cycle after it reaches REPLAY_TIMEOUT it starts a replay from
+  the oldest flit, which covers a lost NAK and a lost tail of flits.
 * New flits stall while 256 flits are unacknowledged, which is the size of the replay buffer.
 * Replayed flits carry the current ACK and NAK, so their CRC is computed afresh.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The retry protocol was model-checked in Murphi before the sequencer RTL was written, in two
+models that the notes on the retry protocol models describe with their sizes and what they
+leave out. The message model runs two ports over a line that corrupts and loses flits both
+ways, with resets of either end. It found the stale-answer faults that the link epoch closes
+(cases 2 to 4 of those notes) and holds at three restarts per port. The pipeline model runs
+one port's transmit side cycle by cycle with all its tables. It found that row 1 could be read
+before a new flit's second half was written, and that a replay could start before both rows held
+its flit. Both are fixed in the RTL, and each case is a testbench scenario.
 
 Units
 -----
