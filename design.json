@@ -28,6 +28,7 @@
     "rtl/top/tx_start.v",
     "rtl/top/axil_regs.v",
     "rtl/top/pass_through.v",
+    "rtl/top/latency_checks.v",
     "rtl/top/pcs_top.v"
   ],
   "inc": [],

@@ -848,4 +848,23 @@ module pcs_top (
     .out_valid (pt_out_valid)
   );
 
+  // LATENCY CHECKS
+  latency_checks u_latency_checks (
+    .clk               (core_clock),
+    .rst_n             (core_reset_n),
+    .lane_valid        (rx_lane_valid),
+    .lane_marker       (rx_lane_marker),
+    .lane_marker_count (head_marker_count),
+    .lane_read         (rx_lane_read),
+    .lane_hunt         (rx_lane_hunt),
+    .lane_flush        (rx_lane_flush),
+    .release_read      (release_read),
+    .check_valid       (check_valid),
+    .rx_ctrl_ack       (rx_ctrl_ack),
+    .pt_in_data        (pt_in_data),
+    .pt_in_valid       (pt_in_valid),
+    .pt_out_data       (pt_out_data),
+    .pt_out_valid      (pt_out_valid)
+  );
+
 endmodule

@@ -96,17 +96,21 @@ module rx_checker (
 
   // The link state is sampled with the class. Verdicts are at least two cycles apart and the
   // sequencer answers a header in one, so the sample still follows the previous flit.
-  // While starting, a flit is trusted only if it echoes this port's epoch, because an older
-  // flit from before the far end's last clear can still be on the line.
+  // While starting, a good flit is trusted only if it echoes this port's epoch, because an
+  // older flit from before the far end's last clear can still be on the line. A bad flit is
+  // still NAKed once INIT is left.
   reg link_open;
+  reg echo_trusted;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       stale <= 1'b0;
       link_open <= 1'b0;
+      echo_trusted <= 1'b0;
     end else begin
       stale <= link_clear;
-      link_open <= link_state != LINK_INIT && (link_state != LINK_INIT_ACK || rx_ctrl_echo == link_epoch);
+      link_open <= link_state != LINK_INIT;
+      echo_trusted <= link_state != LINK_INIT_ACK || rx_ctrl_echo == link_epoch;
     end
   end
 
@@ -114,7 +118,7 @@ module rx_checker (
   reg  [1:0] slot_count;
   wire       room = slot_count != 2'd2;
   wire       processed = link_open && !stale && !link_clear;
-  wire       good_data = check_valid && check_good && rx_ctrl_data && processed;
+  wire       good_data = check_valid && check_good && rx_ctrl_data && processed && echo_trusted;
   wire       accept = good_data && in_order && room;
   wire       no_room = good_data && in_order && !room;
   wire       seq_gap = good_data && gap;
