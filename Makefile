@@ -5,6 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export PROJECT_DIR BUILD_DIR FLOW_HOME
 
 include tools/tools.mk
+include tools/four_state.mk
 
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -39,6 +40,7 @@ TOP_RESULTS := $(TOP)/results/asap7/pcs_top/base
 .PHONY: all synth floorplan place model ci clean
 .PHONY: synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
 .PHONY: lane-views check-lane check-top gray-lane equiv-lane early-lane early-top
+.PHONY: figures-lane figures-top congestion-top pictures
 .PHONY: cts route final views signoff
 
 all: place
@@ -149,6 +151,56 @@ gray-lane: $(LANE_RESULTS)/$(PLACED).odb
 	$(call layout_script,scripts/report_gray_buses.tcl,LIB_FILES="$(FAST_LIBS)" ODB=$< SDC=$(LANE_SDC) REPORT=$(LANE)/gray_buses_fast.txt)
 	cat $(LANE)/gray_buses_slow.txt $(LANE)/gray_buses_fast.txt
 
+# FIGURES
+# Cell counts, threshold shares and slack of the placed design in both modes, with hold also at
+# the fast corner.
+define figures
+	$(call layout_script,scripts/report_design.tcl,LIB_FILES="$(SLOW_LIBS) $(3)" ODB=$(2)/$(PLACED).odb REPORT=$(1)/design_place.txt)
+	$(call layout_script,scripts/report_timing.tcl,LIB_FILES="$(FAST_LIBS) $(4)" DESIGN=$(5) ODB=$(2)/$(PLACED).odb SDC=$(6) REPORT=$(1)/timing_place_fast.txt)
+	$(call layout_script,scripts/report_timing.tcl,LIB_FILES="$(SLOW_LIBS) $(3)" DESIGN=$(5) ODB=$(2)/$(PLACED).odb SDC=$(7) REPORT=$(1)/timing_place_shift.txt)
+	$(call layout_script,scripts/report_timing.tcl,LIB_FILES="$(FAST_LIBS) $(4)" DESIGN=$(5) ODB=$(2)/$(PLACED).odb SDC=$(7) REPORT=$(1)/timing_place_shift_fast.txt)
+	cat $(1)/design_place.txt
+	grep -h -A20 "^group" $(1)/timing_place_fast.txt $(1)/timing_place_shift.txt $(1)/timing_place_shift_fast.txt | grep -v "^Worst\|^ \|^$$"
+endef
+
+figures-lane: $(LANE_RESULTS)/$(PLACED).odb
+	$(call figures,$(LANE),$(LANE_RESULTS),,,pcs_lane,$(LANE_SDC),constraints/pcs_lane_shift.sdc)
+
+figures-top: $(TOP_RESULTS)/$(PLACED).odb lane-views
+	$(call figures,$(TOP),$(TOP_RESULTS),$(SRAM_LIB) $(LANE_VIEW),$(SRAM_LIB) $(LANE)/views/pcs_lane_fast.lib,pcs_top,$(TOP_SDC),constraints/pcs_top_shift.sdc)
+
+# CONGESTION
+# A global route of the placed top, in a session of its own, gives the overflow by layer before
+# the clock tree is built.
+congestion-top: $(TOP_RESULTS)/$(PLACED).odb
+	$(call layout_script,scripts/global_route.tcl,ODB=$< MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 REPORT=$(TOP)/congestion_place.rpt)
+	sed -n '/Final congestion report/,/^Total/p' $(BUILD_DIR)/global_route.tcl.log
+
+# PICTURES
+# The placed layouts in doc/images are drawn from the saved DEFs by the viewer, which renders
+# without a display. The viewer leaves out cells narrower than a pixel, so the die is drawn at
+# four times the size and then scaled to 900 pixels on its long side, in 32 colours.
+VIEWER := openroad
+KIT_LEFS := $(TECH_LEF) $(CELL_LEFS)
+
+define draw
+	rm -f $(2)
+	LEF_FILES="$(3)" DEF=$(1) PIXELS=3600 IMAGE=$(BUILD_DIR)/$(notdir $(2)) QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -no_init -exit -threads 2 scripts/draw_layout.tcl > $(BUILD_DIR)/draw_layout.log 2>&1 \
+	  || (tail -5 $(BUILD_DIR)/draw_layout.log; false)
+	convert $(BUILD_DIR)/$(notdir $(2)) -resize 900x900 -colors 32 $(2)
+endef
+
+pictures: doc/images/pcs_lane_placed.png doc/images/pcs_top_placed.png
+
+doc/images/pcs_lane_placed.png: $(LANE_RESULTS)/$(PLACED).def scripts/draw_layout.tcl
+	mkdir -p $(@D)
+	$(call draw,$<,$@,$(KIT_LEFS))
+
+doc/images/pcs_top_placed.png: $(TOP_RESULTS)/$(PLACED).def scripts/draw_layout.tcl
+	mkdir -p $(@D)
+	$(call draw,$<,$@,$(KIT_LEFS) $(SRAM_LEF) $(LANE_ABSTRACT))
+
 # EQUIVALENCE
 # The placed lane, scan flops and buffers included, against its RTL.
 equiv-lane: $(LANE_RESULTS)/$(PLACED).odb
@@ -171,6 +223,7 @@ endef
 
 ci:
 	$(call timed,function)
+	$(call timed,four-state)
 	$(call timed,place-lane)
 	$(call timed,check-lane)
 	$(call timed,equiv-lane)
@@ -185,6 +238,15 @@ function:
 # LATER STAGES
 cts route final views signoff:
 	@echo "$@: not part of the flow yet"; false
+
+# FOUR-STATE SIMULATION
+# Two bench runs in the four-state simulator, where unknown control outputs after reset and
+# the latency assertions of the top are checked.
+.PHONY: four-state
+four-state:
+	$(call four_state,resets,+test=resets +seed=5)
+	$(call four_state,line_errors,+test=line_errors +seed=3)
+	$(call four_state,resets_random_start,+test=resets +seed=9 $(FOUR_STATE_RANDOM_START))
 
 # MODELS
 model:

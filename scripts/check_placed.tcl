@@ -33,8 +33,18 @@ check_setup -unconstrained_endpoints -no_clock -verbose > $setup_report
 set channel [open $setup_report]
 set setup_text [read $channel]
 close $channel
-if {[regexp {unconstrained endpoints|unclocked|no clock} $setup_text]} {
-  lappend failures "unconstrained or unclocked endpoints:\n$setup_text"
+# A register clock pin that case analysis holds constant belongs to the clock of the other mode
+# (the lanes' scan_clk in functional mode), so it is left out.
+set findings {}
+set section ""
+foreach line [split $setup_text "\n"] {
+  if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} continue
+  if {![regexp {^  (\S+)$} $line -> name]} continue
+  if {[string match "unclocked register*" $section] && [sta::pin_sim_logic_value [get_pins $name]] in {0 1}} continue
+  lappend findings "$section: $name"
+}
+if {[llength $findings] > 0 || [regexp {no clock} $setup_text]} {
+  lappend failures "unconstrained or unclocked endpoints:\n[join $findings \n]\n$setup_text"
 }
 
 # MACROS

@@ -35,3 +35,4 @@ export SCAN_BANDS = rows
 # PLACEMENT
 export PLACE_DENSITY = 0.68
 export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl

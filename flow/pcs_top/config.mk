@@ -43,3 +43,4 @@ export SCAN_BANDS = columns
 export MACRO_PLACE_HALO = 1.0 1.0
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
