@@ -75,6 +75,28 @@ yet. The commit is the one whose files the run used.
      -
      - before 60b7895
      - `top placement <top_placement.rst>`__
+   * - R06
+     - pcs_lane
+     - placement
+     - +32.2 (core_clk)
+     - 0
+     - +15.4 (SS), +1.5 (FF)
+     -
+     -
+     - 2,359 placed
+     - e3093ae
+     - `placement after the repair fix <placement_repair.rst>`__
+   * - R07
+     - pcs_top
+     - placement and trial global route
+     - +20.9 (core_clk)
+     - 0
+     - +41.5 (SS), +15.2 (FF)
+     - 198 tracks on 189 edges
+     -
+     - 9,998 of its own, placed
+     - e3093ae
+     - `placement after the repair fix <placement_repair.rst>`__
    * - B01
      - pcs_top
      - testbench on the RTL

@@ -53,8 +53,9 @@ Consequences for the plan:
 * 4,557 lane flops need five scan chains of at most 1,000, not four.
 * 11,470 top flops need twelve chains, so the top has 52 scan ports.
 * The minimum marker period rises from 57 to 69 words with the deeper deskew FIFO.
-* The placed design has about 8 x 9,879 + 38,077 = 117,000 cells, against the 172,000 that the
-  requirements estimate.
+* The synthesized design has about 8 x 9,879 + 38,077 = 117,000 cells. Placed, with port and
+  repair buffers, it holds about 8 x 10,918 + 63,083 = 150,000 (runs R06 and R07), against the
+  172,000 that the requirements estimate.
 
 The timing figures of R01 to R03 are the synthesis tool's layout estimates, before placement.
 R02's miss is on the lane's registered outputs, whose budget counts from the clock source before
