@@ -119,3 +119,6 @@ yet. The commit is the one whose files the run used.
      -
      - 33cefc3
      - `mutants <mutants.rst>`__
+
+Each of our own checks was also run on a bad input, to see it fail: `own checks <own_checks.rst>`__.
+The protocol models' runs are recorded in the notes on the retry protocol models.
