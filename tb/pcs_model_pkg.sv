@@ -326,6 +326,7 @@ package pcs_model_pkg;
     bit [9:0] highest_seen = '0;
     int nak_ahead_requests = 0;        // NAKs that claim flits up to highest_seen + nak_ahead
     int nak_ahead = 0;
+    bit ignore_naks = 0;               // NAKs are taken as plain acks, so no replay follows
     scoreboard send_board;
 
     // crafted flits go out first; while hold is set the filler replaces every other flit
@@ -520,7 +521,9 @@ package pcs_model_pkg;
         replay_seq = oldest;
       if (replaying && replay_seq == next_seq)
         replaying = 1'b0;
-      if (header.nak) begin
+      if (header.nak && ignore_naks)
+        naks_ignored++;
+      else if (header.nak) begin
         naks_received++;
         if (outstanding() != 0) begin
           replaying = 1'b1;
@@ -638,6 +641,7 @@ package pcs_model_pkg;
     bit [LANES-1:0] marker_fault = '0;     // markers damaged on the line
     bit [LANES-1:0] lane_id_fault = '0;    // markers sent with the next lane's number
     bit [LANES-1:0] lane_silent = '0;
+    bit [63:0] marker_flips[LANES][$];     // XOR masks for the next markers of each lane
     int unsigned error_per_million = 0;
     int corrupt_requests = 0;          // damage the next data flits sent in RUN
     int corrupt_nak_requests = 0;      // damage the next flits that carry a NAK
@@ -675,6 +679,8 @@ package pcs_model_pkg;
           lane_scrambler[lane].pass(marker);
           if (marker_fault[lane])
             marker[7:0] = ~marker[7:0];
+          if (marker_flips[lane].size() > 0)
+            marker = marker ^ marker_flips[lane].pop_front();
           words[lane] = marker;
         end
         count = count + 8'd1;

@@ -283,6 +283,11 @@ module pcs_tb;
   bit core_reset_seen = 0;
   bit far_deaf = 0;                  // far end ignores the block's line, to delay its alignment
   longint unsigned tx_ready_cycles = 0;
+  int unsigned tx_stalls = 0;        // offered halves that met tx_flit_ready falling
+  bit tx_ready_before = 0;
+  bit tx_reset_sampled = 0;
+  longint unsigned tx_reset_cycle = 0;
+  longint unsigned tx_ready_low_cycle = 0;
 
   // transmit side at tx_flit
   flit_t tx_current = '0;
@@ -377,6 +382,20 @@ module pcs_tb;
     end
     if (tx_flit_ready === 1'b1)
       tx_ready_cycles++;
+    if (tx_flit_valid && tx_flit_ready === 1'b0 && tx_ready_before)
+      tx_stalls++;
+    tx_ready_before = tx_flit_ready === 1'b1;
+
+    // FIRST CYCLE OF A TX RESET
+    if (!tx_rst_n && !tx_reset_sampled) begin
+      tx_reset_sampled = 1'b1;
+      tx_reset_cycle = core_cycle;
+      tx_ready_low_cycle = 0;
+    end
+    if (tx_reset_sampled && tx_ready_low_cycle == 0 && tx_flit_ready === 1'b0)
+      tx_ready_low_cycle = core_cycle;
+    if (tx_rst_n)
+      tx_reset_sampled = 1'b0;
     if (!core_rst_n)
       core_reset_seen = 1'b1;
 
@@ -536,6 +555,27 @@ module pcs_tb;
   bit dut_highest_known = 0;
   int unsigned monitor_hunts_seen = 0;
 
+  // In error-free stretches any loss of marker spacing or alignment on the block's line fails.
+  bit line_strict = 0;
+  int unsigned strict_faults = 0;
+
+  // after a tx reset the first nonzero cycle must hold every lane's marker with count 0
+  bit tx_restart_expected = 0;
+  bit tx_restart_seen = 0;
+
+  function automatic int unsigned monitor_faults();
+    int unsigned total;
+    total = monitor.hunts;
+    for (int lane = 0; lane < LANES; lane++)
+      total += monitor.lane_rx[lane].lock_losses;
+    return total;
+  endfunction
+
+  function automatic void set_line_strict(bit on);
+    line_strict = on;
+    strict_faults = monitor_faults();
+  endfunction
+
   // Forgets the first copies at a restart of the block and whenever the monitor lost the line.
   function automatic void forget_sent();
     foreach (dut_sent_valid[k])
@@ -579,12 +619,29 @@ module pcs_tb;
         end
       end
 
+    if (tx_restart_expected && tx_up_cycles > 0 && phy_tx_data !== '0) begin
+      tx_restart_expected = 1'b0;
+      tx_restart_seen = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (phy_tx_data[64*lane +: 64] !== marker_word(lane, 8'd0))
+          fail($sformatf("lane %0d sends 0x%016h in the first cycle after a tx reset, not its marker with count 0",
+                         lane, phy_tx_data[64*lane +: 64]));
+    end
+
     for (int lane = 0; lane < LANES; lane++) begin
       bit [63:0] word;
       word = phy_tx_data[64*lane +: 64];
       monitor.push(lane, word, $realtime);
       if (!far_deaf)
         far_rx.push(lane, word, $realtime);
+    end
+    if (line_strict && monitor_faults() != strict_faults) begin
+      bit [LANES-1:0] locked;
+      for (int lane = 0; lane < LANES; lane++)
+        locked[lane] = monitor.lane_rx[lane].locked;
+      fail($sformatf("the block's line broke its marker spacing or lane alignment in error-free traffic (lanes locked %b)",
+                     locked));
+      strict_faults = monitor_faults();
     end
 
     if (monitor.hunts != monitor_hunts_seen || !monitor.aligned) begin
@@ -1169,6 +1226,21 @@ module pcs_tb;
       fail($sformatf("the block re-hunted %0d times in error-free traffic", hunts_after - hunts_before));
     if (far_rx.hunts != far_hunts)
       fail("the far end lost alignment to the block's line in error-free traffic");
+
+    // tx_clk 200 ppm slow, and a burst of back-to-back flits after an idle stretch
+    step("tx_clk 200 ppm slow, a burst of back-to-back flits after an idle stretch");
+    tx_period = NOMINAL_LINE_PERIOD * (1.0 + 200e-6);
+    dut_traffic = 1'b0;
+    wait_ns(300.0);
+    begin
+      int unsigned stalls;
+      stalls = tx_stalls;
+      dut_traffic = 1'b1;
+      wait_ns(1000.0);
+      $display("burst: tx_flit_ready paused the burst %0d times", tx_stalls - stalls);
+      if (tx_stalls == stalls)
+        fail("tx_flit_ready never paused a burst of back-to-back flits with tx_clk slower than core_clk");
+    end
   endtask
 
   task automatic test_peak();
@@ -1404,10 +1476,45 @@ module pcs_tb;
     tx_board.lose_all();
   endtask
 
+  // tx_rst_n falls in a cycle in which tx_flit_ready is high with nothing offered, so the
+  // first core cycle of the reset is known to be the one that must drop it.
+  task automatic tx_reset_from_ready(real offset_ns);
+    int unsigned high_cycles;
+    real fall;
+    dut_traffic = 1'b0;
+    high_cycles = 0;
+    for (int k = 0; k < 2000 && high_cycles < 4; k++) begin
+      @(posedge core_clk);
+      high_cycles = tx_flit_ready === 1'b1 && !tx_flit_valid ? high_cycles + 1 : 0;
+    end
+    if (high_cycles < 4)
+      fail("tx_flit_ready stayed low with nothing offered before a tx reset");
+    #(offset_ns);
+    tx_restart_expected = 1'b1;
+    tx_restart_seen = 1'b0;
+    tx_rst_n = 1'b0;
+    fall = $realtime;
+    core_cycles(3);
+    if (tx_ready_low_cycle != tx_reset_cycle)
+      fail($sformatf("tx_flit_ready not low in the first core cycle of a tx reset that fell %0.2f ns after a core_clk edge (low from cycle %0d of the reset)",
+                     offset_ns, tx_ready_low_cycle == 0 ? -1 : int'(tx_ready_low_cycle - tx_reset_cycle)));
+    dut_traffic = 1'b1;
+    #(RESET_MIN_NS - ($realtime - fall));
+    tx_rst_n = 1'b1;
+    wait_ns(300.0);
+    if (!tx_restart_seen)
+      fail("the line did not restart within 300 ns of a tx reset");
+    tx_restart_expected = 1'b0;
+    wait_progress("tx reset from an idle tx_flit");
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
+    bit [31:0] earlier [COUNTERS];
+    bit [31:0] later [COUNTERS];
     axi_request_t request;
     int unsigned restarts;
+    set_line_strict(1'b0);
     dut_line_clean = 1'b0;
     dut_traffic = 1'b1;
     far_traffic = 1'b1;
@@ -1437,6 +1544,88 @@ module pcs_tb;
     wait_link("core reset between halves");
     wait_progress("core reset between halves");
 
+    // core reset while a NAK is outstanding; the far end ignores the NAK so that it stays open
+    step("core reset while a NAK is outstanding, then a bad first flit after the link start");
+    begin
+      int unsigned ready_low;
+      int unsigned naks;
+      int unsigned inits;
+      int unsigned init_acks;
+      int unsigned corrupted;
+      header_t header;
+      real start;
+      ready_low = ready_low_pm;
+      ready_low_pm = 0;
+      reg_write(REG_NAK_TIMEOUT, 32'd65535);
+      wait_ns(100.0);
+      far.ignore_naks = 1'b1;
+      naks = dut_naks_seen;
+      far_tx.corrupt_requests = 1;
+      start = $realtime;
+      while (dut_naks_seen == naks && $realtime - start < 500.0)
+        @(posedge core_clk);
+      if (dut_naks_seen == naks)
+        fail("the block sent no NAK for a damaged flit");
+      inits = dut_inits_seen;
+      pulse_core_reset(0.3);
+      far.ignore_naks = 1'b0;
+      start = $realtime;
+      while (dut_inits_seen == inits && $realtime - start < 1000.0)
+        @(posedge core_clk);
+      wait_link("core reset with a NAK outstanding");
+      naks = dut_naks_seen;
+      corrupted = far_tx.corrupted;
+      far_tx.corrupt_requests = 1;
+      start = $realtime;
+      while (far_tx.corrupted == corrupted && $realtime - start < 1000.0)
+        @(posedge core_clk);
+      start = $realtime;
+      while (dut_naks_seen == naks && $realtime - start < 300.0)
+        @(posedge core_clk);
+      if (dut_naks_seen == naks)
+        fail("the first bad flit after a core reset was not NAKed within 300 ns, with NAK_TIMEOUT at 65535 cycles");
+      wait_progress("bad first flit after a core reset");
+
+      // again, with the bad flit arriving while the far end holds the block in INIT_ACK
+      step("core reset while a NAK is outstanding, then a bad flit in INIT_ACK");
+      far.ignore_naks = 1'b1;
+      naks = dut_naks_seen;
+      far_tx.corrupt_requests = 1;
+      start = $realtime;
+      while (dut_naks_seen == naks && $realtime - start < 500.0)
+        @(posedge core_clk);
+      if (dut_naks_seen == naks)
+        fail("the block sent no NAK for a damaged flit");
+      crafting = 1'b1;
+      header = '0;
+      header.init = 1'b1;
+      header.epoch = far.own_epoch;
+      header.ack = 10'h3FF;
+      far.filler = header;
+      far.hold = 1'b1;
+      init_acks = dut_init_acks_seen;
+      pulse_core_reset(0.3);
+      far.ignore_naks = 1'b0;
+      start = $realtime;
+      while (dut_init_acks_seen == init_acks && $realtime - start < 1000.0)
+        @(posedge core_clk);
+      if (dut_init_acks_seen == init_acks)
+        fail("the block did not answer INIT after a core reset");
+      naks = dut_naks_seen;
+      header.nak = 1'b1;
+      far_tx.corrupt_nak_requests = 1;
+      far.craft(header);
+      wait_ns(150.0);
+      if (dut_naks_seen == naks)
+        fail("a bad flit received in INIT_ACK after a core reset was not NAKed within 150 ns");
+      far.hold = 1'b0;
+      wait_link("INIT_ACK released");
+      crafting = 1'b0;
+      wait_progress("bad flit in INIT_ACK after a core reset");
+      reg_write(REG_NAK_TIMEOUT, 32'd600);
+      ready_low_pm = ready_low;
+    end
+
     // tx reset alone: no link restart, lost flits are replayed
     step("tx reset alone: no link restart, lost flits are replayed");
     restarts = dut_restarts_seen;
@@ -1448,18 +1637,29 @@ module pcs_tb;
       tx_rst_n = 1'b1;
       wait_progress("tx reset");
     end
+
+    // tx reset from a known tx_flit_ready, stepped across the core cycle
+    step("tx reset with tx_flit_ready high, stepped across the core cycle");
+    for (int step = 0; step < 4; step++)
+      tx_reset_from_ready(0.05 + 0.22 * step);
     if (dut_restarts_seen != restarts)
       fail("a tx reset alone restarted the link");
 
     // each rx reset alone, at a different point of its lane's cycle
     step("each rx reset alone, at a different point of its lane's cycle");
     for (int lane = 0; lane < LANES; lane++) begin
+      read_counters(earlier);
       @(posedge rx_clk[lane]);
       #(0.05 + 0.15 * lane);
       rx_rst_n[lane] = 1'b0;
       #(RESET_MIN_NS);
       rx_rst_n[lane] = 1'b1;
       wait_progress($sformatf("rx reset of lane %0d", lane));
+      read_counters(later);
+      if (later[10] - earlier[10] != 1)
+        fail($sformatf("DESKEW_HUNTS rose by %0d after the rx reset of lane %0d, expected 1", later[10] - earlier[10], lane));
+      if (later[2] != earlier[2])
+        fail($sformatf("CRC_ERRORS rose by %0d after the rx reset of lane %0d", later[2] - earlier[2], lane));
     end
     if (dut_restarts_seen != restarts)
       fail("an rx reset alone restarted the link");
@@ -1788,35 +1988,98 @@ module pcs_tb;
     wait_ns(300.0);
   endtask
 
+  // MISSED MARKERS
+  // Bits [5:0] of a marker's pattern are flipped. The descrambler's copies of them at +39 and
+  // +58 bits stay inside the marker word, so no data word is damaged.
+  localparam bit [63:0] PATTERN_FLIP = 64'h0000_0000_0000_003F;
+
+  // plan holds one character per coming marker: 1 damages its pattern, 0 leaves it intact
+  task automatic plan_markers(bit [LANES-1:0] lanes, string plan);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes[lane])
+        for (int k = 0; k < plan.len(); k++)
+          far_tx.marker_flips[lane].push_back(plan[k] == "1" ? PATTERN_FLIP : 64'h0);
+  endtask
+
+  function automatic bit plans_done();
+    for (int lane = 0; lane < LANES; lane++)
+      if (far_tx.marker_flips[lane].size() != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // One miss, three in a row, and three, one good and three: every lane stays locked.
+  task automatic markers_missed_locked(bit [LANES-1:0] lanes, string what);
+    bit [31:0] earlier [COUNTERS];
+    bit [31:0] later [COUNTERS];
+    bit [31:0] value;
+    int unsigned naks;
+    int unsigned replays;
+    int unsigned lost;
+    step(what);
+    read_counters(earlier);
+    naks = dut_naks_seen;
+    replays = far.sent_replay;
+    lost = rx_board.skipped;
+    plan_markers(lanes, "100111001110111000");
+    while (!plans_done()) begin
+      reg_read(REG_STATUS, value);
+      if (value[8:0] != 9'h1FF) begin
+        fail($sformatf("%s: STATUS reads 0x%08h while markers of lanes 0x%02h miss their pattern", what, value, lanes));
+        break;
+      end
+    end
+    wait_ns(200.0);
+    reg_expect(REG_STATUS, 32'h0000_05FF, 32'h0000_07FF, {what, ": STATUS after the missed markers"});
+    wait_progress(what);
+    read_counters(later);
+    foreach (later[k])
+      if ((k == 2 || k == 3 || k == 4 || k == 8 || k == 10) && later[k] != earlier[k])
+        fail($sformatf("%s: %s rose by %0d", what, counter_name(k), later[k] - earlier[k]));
+    if (dut_naks_seen != naks || far.sent_replay != replays || rx_board.skipped != lost)
+      fail($sformatf("%s: %0d NAKs from the block, %0d replays by the far end, %0d flits lost", what,
+                     dut_naks_seen - naks, far.sent_replay - replays, rx_board.skipped - lost));
+  endtask
+
+  // The fourth missed marker in a row unlocks each lane, and the receiver hunts once.
+  task automatic markers_missed_unlock(bit [LANES-1:0] lanes, string what);
+    bit [31:0] hunts_before;
+    bit [31:0] hunts_after;
+    bit [31:0] value;
+    bit [LANES-1:0] unlocked;
+    real start;
+    step(what);
+    reg_read(REG_DESKEW_HUNTS, hunts_before);
+    plan_markers(lanes, "1111");
+    unlocked = '0;
+    start = $realtime;
+    while (unlocked != lanes && $realtime - start < 1500.0) begin
+      reg_read(REG_STATUS, value);
+      unlocked = unlocked | (~value[7:0] & lanes);
+    end
+    if (unlocked != lanes)
+      fail($sformatf("%s: lanes 0x%02h stayed locked through four missed markers", what, lanes & ~unlocked));
+    wait_progress(what);
+    reg_expect(REG_STATUS, 32'h0000_05FF, 32'h0000_07FF, {what, ": STATUS after relock"});
+    reg_read(REG_DESKEW_HUNTS, hunts_after);
+    if (hunts_after - hunts_before != 1)
+      fail($sformatf("%s: DESKEW_HUNTS rose by %0d, expected 1", what, hunts_after - hunts_before));
+  endtask
+
   task automatic test_lanes();
     bit [31:0] value;
     bit [31:0] hunts_before;
-    bit unlocked;
-    real start;
     int unsigned delivered;
     dut_line_clean = 1'b0;
     dut_traffic = 1'b1;
     far_traffic = 1'b1;
     wait_ns(400.0);
 
-    // lane 3 loses lock while its markers are damaged, then relocks
-    step("lane 3 loses lock while its markers are damaged, then relocks");
-    reg_read(REG_DESKEW_HUNTS, hunts_before);
-    far_tx.marker_fault = 8'h08;
-    unlocked = 1'b0;
-    start = $realtime;
-    while (!unlocked && $realtime - start < 2000.0) begin
-      reg_read(REG_STATUS, value);
-      unlocked = !value[3];
-    end
-    if (!unlocked)
-      fail("lane 3 stayed locked with its markers damaged");
-    far_tx.marker_fault = '0;
-    wait_progress("lane 3 relock");
-    reg_read(REG_DESKEW_HUNTS, value);
-    if (value == hunts_before)
-      fail("DESKEW_HUNTS did not count the hunt after lane 3 lost lock");
-    reg_expect(REG_STATUS, 32'h0000_05FF, 32'h0000_07FF, "STATUS after relock");
+    // missed marker patterns under traffic
+    markers_missed_locked(8'h40, "lane 6 misses 1, 3, then 3 + 1 + 3 markers and stays locked");
+    markers_missed_locked(8'hFF, "every lane misses 1, 3, then 3 + 1 + 3 markers and stays locked");
+    markers_missed_unlock(8'h08, "lane 3 misses four markers in a row, unlocks and relocks");
+    markers_missed_unlock(8'hFF, "every lane misses four markers in a row, unlocks and relocks");
 
     // a wrong lane number is reported but keeps the lane locked
     step("a wrong lane number is reported but keeps the lane locked");
@@ -1856,6 +2119,8 @@ module pcs_tb;
 
     // lane 5 disabled and enabled under traffic
     step("lane 5 disabled and enabled under traffic");
+    set_line_strict(1'b0);
+    reg_read(REG_DESKEW_HUNTS, hunts_before);
     reg_write(REG_CTRL, 32'h0000_00DF);
     wait_ns(800.0);
     repeat (100) begin
@@ -1870,6 +2135,9 @@ module pcs_tb;
       fail($sformatf("STATUS 0x%08h: lane 5 locked or receiver aligned while lane 5 is disabled", value));
     reg_write(REG_CTRL, 32'h0000_00FF);
     wait_progress("lane 5 enabled again");
+    reg_read(REG_DESKEW_HUNTS, value);
+    if (value - hunts_before != 1)
+      fail($sformatf("DESKEW_HUNTS rose by %0d over a lane disable and enable, expected 1", value - hunts_before));
   endtask
 
   // A copy of the block's receiver, fed with every flit the far end puts on the line, gives the
@@ -2041,8 +2309,8 @@ module pcs_tb;
     rx_rst_n[2] = 1'b1;
     wait_ns(1000.0);
     read_counters(earlier);
-    if (earlier[10] == later[10])
-      fail("DESKEW_HUNTS did not count the hunt after an rx reset");
+    if (earlier[10] - later[10] != 1)
+      fail($sformatf("DESKEW_HUNTS rose by %0d after an rx reset, expected 1", earlier[10] - later[10]));
 
     // LINK_RESTART with nothing outstanding
     far_restarts = far.restarts;
@@ -2134,6 +2402,7 @@ module pcs_tb;
     wait (settings_ready);
     start_up();
     $display("link up at %0.1f ns", $realtime);
+    set_line_strict(1'b1);
     case (test)
       "workload": test_workload();
       "peak": test_peak();
