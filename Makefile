@@ -41,7 +41,7 @@ TOP_RESULTS := $(TOP)/results/asap7/pcs_top/base
 .PHONY: synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
 .PHONY: lane-views check-lane check-top gray-lane equiv-lane early-lane early-top
 .PHONY: figures-lane figures-top congestion-top pictures
-.PHONY: cts route final views signoff
+.PHONY: cts route final views signoff route-lane
 
 all: place
 
@@ -236,6 +236,15 @@ function:
 	signoff run signoff/pcs_top.toml -D build=$(BUILD_DIR) --only lock,design,bench,mutants
 
 # LATER STAGES
+# LANE BACK END
+# Clock tree, timing repair after the tree, routing and fill of the lane, from its placed stage.
+LANE_BACK_END := flow/pcs_lane/backend.mk flow/pcs_lane/cts.tcl flow/pcs_lane/cts_repair.tcl flow/pcs_lane/route.tcl
+route-lane: $(LANE_RESULTS)/6_final.odb
+
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/$(PLACED).odb $(LANE_BACK_END)
+	rm -f $(LANE_RESULTS)/[4-6]_*
+	$(call layout,pcs_lane,finish,BACK_END=1)
+
 cts route final views signoff:
 	@echo "$@: not part of the flow yet"; false
 
@@ -247,6 +256,54 @@ four-state:
 	$(call four_state,resets,+test=resets +seed=5)
 	$(call four_state,line_errors,+test=line_errors +seed=3)
 	$(call four_state,resets_random_start,+test=resets +seed=9 $(FOUR_STATE_RANDOM_START))
+
+# SCAN SHIFT
+# The placed netlists are shifted through every chain in scan mode: the lane alone, the top
+# with empty lanes, and the whole block with the lane's netlist in each lane. Each chain's
+# length and inversion are listed from the placed database, so a netlist under test never
+# predicts its own result. SCAN_CROSSED="chain:position chain:position" crosses two links of the
+# lane's netlist, and the target must then fail.
+SCAN_DIR ?= $(BUILD_DIR)/scan
+SCAN_CELLS := $(SCAN_DIR)/cells.v
+SCAN_LANE_NETLIST := $(SCAN_DIR)/pcs_lane.v
+ifneq ($(SCAN_CROSSED),)
+SCAN_LANE_NETLIST := $(SCAN_DIR)/pcs_lane_crossed.v
+endif
+
+include tools/scan_shift.mk
+
+.PHONY: scan-shift $(SCAN_DIR)/pcs_lane_crossed.v
+scan-shift: $(SCAN_CELLS) $(SCAN_LANE_NETLIST) $(SCAN_DIR)/pcs_top.v $(SCAN_DIR)/pcs_lane.chains $(SCAN_DIR)/pcs_block.chains
+	$(call scan_shift,lane,$(SCAN_LANE_NETLIST),$(SCAN_DIR)/pcs_lane.chains)
+	$(call scan_shift,top,tb/scan/pcs_lane_box.v $(SCAN_DIR)/pcs_top.v,$(SCAN_DIR)/pcs_block.chains,+own_chains,SCAN_TOP)
+	$(call scan_shift,block,$(SCAN_LANE_NETLIST) $(SCAN_DIR)/pcs_top.v,$(SCAN_DIR)/pcs_block.chains,,SCAN_TOP)
+
+# The Liberty reader skips the clock gate and the tap cell, which the bench models itself.
+$(SCAN_CELLS): $(SLOW_LIBS)
+	mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
+	  > $(@D)/cells.log 2>&1 || (tail -5 $(@D)/cells.log; false)
+
+$(SCAN_DIR)/pcs_lane.v: $(LANE_RESULTS)/$(PLACED).odb
+	mkdir -p $(@D)
+	$(call layout_script,flow/scripts/write_netlist.tcl,ODB=$< DROP_PORTS= NETLIST=$@)
+
+$(SCAN_DIR)/pcs_top.v: $(TOP_RESULTS)/$(PLACED).odb
+	mkdir -p $(@D)
+	$(call layout_script,flow/scripts/write_netlist.tcl,ODB=$< DROP_PORTS= NETLIST=$@)
+
+$(SCAN_DIR)/pcs_lane.chains: $(LANE_RESULTS)/$(PLACED).odb scripts/scan_chains.tcl
+	mkdir -p $(@D)
+	$(call layout_script,scripts/scan_chains.tcl,ODB=$< REPORT=$(SCAN_DIR)/pcs_lane_chains.txt CHAINS=$@)
+	grep -h "^Scan" $(BUILD_DIR)/scan_chains.tcl.log
+
+$(SCAN_DIR)/pcs_block.chains: $(TOP_RESULTS)/$(PLACED).odb $(SCAN_DIR)/pcs_lane.chains scripts/scan_chains.tcl
+	$(call layout_script,scripts/scan_chains.tcl,ODB=$< LANE_CHAINS=$(SCAN_DIR)/pcs_lane.chains REPORT=$(SCAN_DIR)/pcs_top_chains.txt CHAINS=$@)
+	grep -h "^Scan" $(BUILD_DIR)/scan_chains.tcl.log
+
+$(SCAN_DIR)/pcs_lane_crossed.v: $(LANE_RESULTS)/$(PLACED).odb $(SCAN_DIR)/pcs_lane.chains scripts/scan_cross_links.tcl
+	$(call layout_script,scripts/scan_cross_links.tcl,ODB=$< LISTING=$(SCAN_DIR)/pcs_lane_chains.txt LINKS="$(SCAN_CROSSED)" NETLIST=$@)
+	grep -h "^Scan links" $(BUILD_DIR)/scan_cross_links.tcl.log
 
 # MODELS
 model:

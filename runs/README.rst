@@ -97,6 +97,17 @@ yet. The commit is the one whose files the run used.
      - 9,998 of its own, placed
      - e3093ae
      - `placement after the repair fix <placement_repair.rst>`__
+   * - R08
+     - pcs_lane
+     - routed, GDS, whole sign-off (FAIL)
+     - -60.5 (reset clears); +15.7 core_clk otherwise
+     - -221
+     - +19.5
+     - 0 after detailed routing
+     - 0
+     - 2,526 placed
+     - this record's commit
+     - `lane first route <lane_first_route.rst>`__
    * - B01
      - pcs_top
      - testbench on the RTL
@@ -119,6 +130,19 @@ yet. The commit is the one whose files the run used.
      -
      - 33cefc3
      - `mutants <mutants.rst>`__
+   * - M02
+     - pcs_top
+     - mutants on the RTL, strengthened bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - before d3bf457
+     - `mutants <mutants.rst>`__
+
+The scan shift simulation is recorded in `scan shift <scan_shift.rst>`__.
 
 Each of our own checks was also run on a bad input, to see it fail: `own checks <own_checks.rst>`__.
 The protocol models' runs are recorded in the notes on the retry protocol models.

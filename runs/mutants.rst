@@ -35,5 +35,38 @@ Six mutants survived:
      - NAK arming not reset by the core reset
      - a NAK outstanding across a core reset
 
-Each survivor was given to the testbench as a behaviour to check at the ports. The results of
-that work are in the run that follows this one.
+Each survivor was given to the testbench as a behaviour to check at the ports, and run M02
+repeated the same draw on the strengthened bench (RTL just before commit d3bf457):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+     - Survivors
+   * - M01
+     - 28 of 30
+     - 18 of 20
+     - 2, 12, 16, 30, 94, 103
+   * - M02
+     - 28 of 30
+     - 18 of 20
+     - 12, 30, 94, 104
+
+Mutants 2 and 16 are now caught by the exact marker-miss cases and the exact DESKEW_HUNTS
+counts. The four that remain are listed as weaknesses of the bench, with the reason we believe
+no test at the ports can see them:
+
+* 12: a lane's rx reset status stuck at 0. The lane's lock flag drops within a few cycles of
+  its rx reset, so the hunt, its count and the discarded flit come out the same.
+* 30: lane 7's tx FIFO Gray write pointer advancing without a write. The common write pauses
+  only at almost-full, when the reader is at least 13 words behind, so the pointer running ahead
+  never exposes an unwritten word in these runs. This rests on the port behaviour and was not
+  proved.
+* 94: the core-side synchronizer of the tx reset without its asynchronous clear. The port gate
+  closes ``tx_flit_ready`` in the first cycle anyway, and the logic behind it is reset one cycle
+  later within the 50 ns minimum.
+* 104: NAK arming not cleared by the core reset. Something re-arms the NAK between the reset and
+  RUN. A case in INIT_ACK catches it on the RTL before d3bf457, on which the unmutated design
+  failed the same case; whether it is caught on the current RTL is shown by the CI's mutant run.

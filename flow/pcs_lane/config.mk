@@ -36,3 +36,10 @@ export SCAN_BANDS = rows
 export PLACE_DENSITY = 0.68
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
+
+# LATER STAGES
+# The clock tree, routing and finishing settings join only for those stages, so that the placed
+# database stays the one that the checks and the top were built on.
+ifdef BACK_END
+include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk
+endif
