@@ -106,7 +106,7 @@ yet. The commit is the one whose files the run used.
      - 0 after detailed routing
      - 0
      - 2,526 placed
-     - this record's commit
+     - 7721448
      - `lane first route <lane_first_route.rst>`__
    * - B01
      - pcs_top

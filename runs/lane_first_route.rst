@@ -4,7 +4,7 @@ Lane first route
 This run took ``pcs_lane`` from a fresh synthesis and placement through the clock tree, timing
 repair after the tree, global and detailed routing, filler cells and the GDS, and then ran the
 whole sign-off once on the routed layout. It used the placement settings and back-end hooks
-that commit e3093ae and the next commit hold (``flow/pcs_lane/backend.mk``, ``cts.tcl``,
+that commit 7721448 holds (``flow/pcs_lane/backend.mk``, ``cts.tcl``,
 ``cts_repair.tcl`` and ``route.tcl``), and ``make route-lane`` rebuilds it from the placed lane.
 Timing figures in the tables are from the router's own extraction at SS and FF in func mode,
 unless a line says sign-off.
