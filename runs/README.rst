@@ -141,6 +141,17 @@ yet. The commit is the one whose files the run used.
      -
      - before d3bf457
      - `mutants <mutants.rst>`__
+   * - M03
+     - pcs_top
+     - mutants in CI from a clean checkout
+     -
+     -
+     -
+     -
+     -
+     -
+     - cc3fecc
+     - `mutants <mutants.rst>`__
 
 The scan shift simulation is recorded in `scan shift <scan_shift.rst>`__.
 

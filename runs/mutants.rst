@@ -53,9 +53,13 @@ repeated the same draw on the strengthened bench (RTL just before commit d3bf457
      - 28 of 30
      - 18 of 20
      - 12, 30, 94, 104
+   * - M03 (CI, commit cc3fecc)
+     - 28 of 30
+     - 19 of 20
+     - 12, 30, 94
 
 Mutants 2 and 16 are now caught by the exact marker-miss cases and the exact DESKEW_HUNTS
-counts. The four that remain are listed as weaknesses of the bench, with the reason we believe
+counts. The three that remain are listed as weaknesses of the bench, with the reason we believe
 no test at the ports can see them:
 
 * 12: a lane's rx reset status stuck at 0. The lane's lock flag drops within a few cycles of
@@ -67,6 +71,6 @@ no test at the ports can see them:
 * 94: the core-side synchronizer of the tx reset without its asynchronous clear. The port gate
   closes ``tx_flit_ready`` in the first cycle anyway, and the logic behind it is reset one cycle
   later within the 50 ns minimum.
-* 104: NAK arming not cleared by the core reset. Something re-arms the NAK between the reset and
-  RUN. A case in INIT_ACK catches it on the RTL before d3bf457, on which the unmutated design
-  failed the same case; whether it is caught on the current RTL is shown by the CI's mutant run.
+
+Mutant 104 (NAK arming not cleared by the core reset) survived M02 but is caught in M03, by the
+case in which a bad flit arrives in INIT_ACK after a core reset with a NAK outstanding.
