@@ -29,8 +29,13 @@ set_ocv_derates
 #   back across half the lane row (about 160 um each way) to rx_lane_read. The top gets 450 of
 #   that, so the input delay is 160 + 450 = 610 and the lane keeps 303 to its registers.
 #   Other core inputs: registered at the top and broadcast along the lane row, so the top and
-#   the lane take half the period each (470). tx_rst_n and tx_lane_start do the same on tx_clk
-#   (602).
+#   the lane take half the period each (470). tx_lane_start does the same on tx_clk (602).
+#   core_rst_n, tx_rst_n: each leaves the top's reset pipe from a flop next to the lane row and
+#   clears reset synchronizers in the lane, whose 800 bound counts the lane's clock arrival as
+#   well (270 for core_clk and 190 for tx_clk at SS). The top gets 250 from that flop's clock
+#   pin to every lane pin, which is clock to output and about 160 um of buffered broadcast, and
+#   100 for the skew between that flop and the lane's registers, so 350. That leaves the lane
+#   180 on core_clk for its input buffer, gate and the recovery time.
 source /opt/signoff/sdc.tcl
 
 set rx_outside [at_mean_arrival rx_clk]
@@ -40,16 +45,19 @@ set_input_delay {*}$rx_outside -min 0.0 [get_ports phy_rx_data*]
 set tx_outside [at_mean_arrival tx_clk]
 set_output_delay {*}$tx_outside -max 570.0 [get_ports phy_tx_data*]
 set_output_delay {*}$tx_outside -min 0.0 [get_ports phy_tx_data*]
-set tx_inputs [get_ports {tx_rst_n tx_lane_start}]
-set_input_delay {*}$tx_outside -max 602.0 $tx_inputs
-set_input_delay {*}$tx_outside -min 0.0 $tx_inputs
+set_input_delay {*}$tx_outside -max 602.0 [get_ports tx_lane_start]
+set_input_delay {*}$tx_outside -min 0.0 [get_ports tx_lane_start]
+set_input_delay {*}$tx_outside -max 350.0 [get_ports tx_rst_n]
+set_input_delay {*}$tx_outside -min 0.0 [get_ports tx_rst_n]
 
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 610.0 [get_ports rx_lane_read]
 set_input_delay {*}$core_outside -min 0.0 [get_ports rx_lane_read]
-set core_inputs [get_ports {core_rst_n rx_lane_hunt rx_lane_flush tx_lane_data* tx_lane_marker tx_lane_count* tx_lane_write}]
+set core_inputs [get_ports {rx_lane_hunt rx_lane_flush tx_lane_data* tx_lane_marker tx_lane_count* tx_lane_write}]
 set_input_delay {*}$core_outside -max 470.0 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
+set_input_delay {*}$core_outside -max 350.0 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
 set core_outputs [get_ports {rx_lane_data* rx_lane_marker rx_lane_valid rx_lane_overflow rx_lane_full tx_lane_full stat_*}]
 set_output_delay {*}$core_outside -max 753.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs

@@ -553,8 +553,14 @@ The lane's budgets are derived from the top's. The PHY ports get the top's 540 p
 the top's port buffer and the short wire down to the lane. The lane's core outputs come straight
 from flops and keep 160 ps from the clock to the pin, so 941 - 28 - 160 = 753 ps lie outside.
 Core inputs other than the common read are registered at the top and broadcast along the lane
-row, so the top and the lane take half the period each (470 ps, and 602 ps for the tx inputs on
-``tx_clk``). The common read closes the release loop: 160 ps from the lane flags to the lane pins,
+row, so the top and the lane take half the period each (470 ps, and 602 ps for
+``tx_lane_start`` on ``tx_clk``). The synchronized ``core_rst_n`` and ``tx_rst_n`` also clear
+reset synchronizers in the lane, whose 800 ps bound counts the lane's clock arrival as well
+(about 270 ps on ``core_clk`` and 190 ps on ``tx_clk`` at SS). The top therefore gets 250 ps from
+its reset pipe flop's clock pin to every lane pin (clock to output and about 160 um of buffered
+broadcast) and 100 ps of skew between that flop and the lanes' registers, so their input delay is
+350 ps, which leaves the lane 180 ps on ``core_clk`` for its input buffer, gate and recovery
+time. The common read closes the release loop: 160 ps from the lane flags to the lane pins,
 450 ps at the top for the AND tree and the broadcast across half the row, and 303 ps left in the
 lane to its registers, so its input delay is 610 ps. The cfg inputs are static while they are
 used and are bounded as crossings.

@@ -108,6 +108,17 @@ yet. The commit is the one whose files the run used.
      - 2,526 placed
      - 7721448
      - `lane first route <lane_first_route.rst>`__
+   * - R09
+     - pcs_lane
+     - routed, GDS, whole sign-off (FAIL on mutants only)
+     - +23.5 (core_clk)
+     - 0
+     - +59.5 (SS), +21.8 (FF); shift +31.3 (SS), +7.8 (FF)
+     - 11 tracks after global routing
+     - 0
+     - 2,655 placed
+     - this commit
+     - `lane second route <lane_second_route.rst>`__
    * - B01
      - pcs_top
      - testbench on the RTL

@@ -18,7 +18,8 @@ name = "shift"
 sdc = ["constraints/pcs_lane_shift.sdc"]
 
 # PORT BUDGETS
-# The lane's budgets are derived from the top's in the lane's functional constraints.
+# The lane's budgets are derived from the top's in the lane's functional constraints. The two
+# resets get less than the other inputs, because their clears are bounded at 800 ps.
 [[timing.port]]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
@@ -40,12 +41,17 @@ modes = ["func"]
 input_ns = [0.0, 0.610]
 
 [[timing.port]]
-name = ["core_rst_n", "rx_lane_hunt", "rx_lane_flush", "tx_lane_data*", "tx_lane_marker", "tx_lane_count*", "tx_lane_write"]
+name = ["core_rst_n", "tx_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["rx_lane_hunt", "rx_lane_flush", "tx_lane_data*", "tx_lane_marker", "tx_lane_count*", "tx_lane_write"]
 modes = ["func"]
 input_ns = [0.0, 0.470]
 
 [[timing.port]]
-name = ["tx_rst_n", "tx_lane_start"]
+name = ["tx_lane_start"]
 modes = ["func"]
 input_ns = [0.0, 0.602]
 
@@ -65,11 +71,25 @@ modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# MACROS
+# The lane holds no memory, but its bench is the top's, which instantiates the replay SRAMs.
+[[macro]]
+name = "fakeram_256x128"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and are stitched after the first placement"
+
+# CROSSINGS
+# Listed first, so that the chain ends at the scan outputs are not taken by the FIFO entries.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["*"]
+to = ["scan_out*"]
+reason = "the scan outputs carry the last flop of each chain, and are sampled only in shift mode, where one scan_clk clocks every chain"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -80,6 +100,11 @@ reason = "Gray pointers of the two asynchronous FIFOs, each into a two-flop sync
 scheme = "qualified"
 from = ["u_elastic_buffer.g_entry*", "u_tx_fifo.g_entry*"]
 reason = "FIFO entries are read only after their write pointer has passed the synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_block_lock.locked", "u_marker_detect.lane_id_error", "u_tx_fifo.underflow"]
+reason = "block lock and the lane number error are rx_clk levels, and the underflow flag is a tx_clk level held until the tx reset, each into a two-flop synchronizer to core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -94,5 +119,26 @@ reason = "the marker period is copied into rx registers only while the synchroni
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rx_rst_n", "core_rst_n", "tx_rst_n"]
-reason = "each reset enters the other clocks of its FIFOs through a reset_sync"
+from = ["rx_rst_n"]
+reason = "the raw rx reset from the PHY clears only the lane's rx reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_rx_reset_pipe.second_stage"]
+to = ["u_elastic_buffer.u_write_reset_sync.*"]
+reason = "the synchronized and retimed rx reset enters core_clk only through the elastic buffer's write reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_elastic_buffer.u_read_reset_sync.*", "u_tx_fifo.u_write_reset_sync.*"]
+reason = "core_rst_n is synchronized and registered at the top and is a synchronous reset in core_clk, and it enters rx_clk and tx_clk only through the read reset synchronizer of the elastic buffer and the write reset synchronizer of the tx FIFO"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["tx_rst_n"]
+to = ["u_tx_fifo.u_read_reset_sync.*"]
+reason = "tx_rst_n is synchronized and registered at the top and is a synchronous reset in tx_clk, and it enters core_clk only through the read reset synchronizer of the tx FIFO"

@@ -15,10 +15,12 @@ export HOLD_SLACK_MARGIN = 15
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pcs_lane/cts.tcl
 export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30
 
-# The port budgets follow the tree, so the constraints are read again before the repair.
+# The port budgets follow the tree, so the constraints are read again before the repair, which
+# also sees the shift constraints for hold.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/pcs_lane/cts_repair.tcl
 export CTS_REPAIR_SDC = $(PROJECT_DIR)/constraints/pcs_lane_func.sdc
+export CTS_SHIFT_SDC = $(PROJECT_DIR)/constraints/pcs_lane_shift.sdc
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pcs_lane/route.tcl

@@ -32,6 +32,37 @@ foreach port {rx_clk tx_clk core_clk} {
       set root($port) [$term getNet]
     }
   }
+  set clock_mux($port) $mux
+}
+
+# MUX SELECTS
+# The rx and tx muxes now sit at the south edge, about 123 um from the scan_mode gates near the
+# north pins, and the repairs leave nets under case analysis alone, so the selects reached the
+# muxes with 407 ps of slew at SS. Each select net gets a strong buffer next to its driver for
+# the two south muxes, kept as placed.
+set clock_nets [lmap port {rx_clk tx_clk core_clk scan_clk} {[$block findBTerm $port] getNet}]
+set select_loads [dict create]
+foreach port {rx_clk tx_clk} {
+  foreach term [$clock_mux($port) getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL" || [$term getNet] in $clock_nets} continue
+    dict lappend select_loads [[$term getNet] getName] "[$clock_mux($port) getName]/[[$term getMTerm] getName]"
+  }
+}
+dict for {name loads} $select_loads {
+  set driver [lindex [lmap term [[$block findNet $name] getITerms] {
+    if {[$term isOutputSignal]} { $term getInst } else continue
+  }] 0]
+  if {$driver eq ""} {
+    lassign [pin_location [lindex [[$block findNet $name] getBTerms] 0]] x y
+  } else {
+    lassign [$driver getLocation] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+  }
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+    -buffer_name mux_select -net_name mux_select]
+  $buffer setDoNotTouch 1
+  puts "CTS: select $name buffered for $loads"
 }
 
 # PORT BUFFERS
@@ -59,6 +90,30 @@ foreach bterm [$block getBTerms] {
       -location [pin_location $bterm] -buffer_name scan_input -net_name scan_input]
     $buffer setDoNotTouch 1
   }
+}
+
+# The scan outputs were stitched after placement had buffered the ports, so a chain end that
+# also feeds logic drove its port directly. Such a port gets a buffer next to its flop, and the
+# logic behind it a buffer of its own, so that the port net holds buffers alone.
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  set net [$bterm getNet]
+  set terms [$net getITerms]
+  if {[llength $terms] < 2} continue
+  set driver [lindex [lmap term $terms {if {[$term isOutputSignal]} { $term getInst } else continue}] 0]
+  lassign [$driver getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -location $location \
+    -buffer_name scan_output -net_name scan_output]
+  $buffer setDoNotTouch 1
+  set output_net [[$buffer findITerm Y] getNet]
+  set loads [lmap term [$output_net getITerms] {
+    if {[$term isInputSignal]} { string cat [[$term getInst] getName] / [[$term getMTerm] getName] } else continue
+  }]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -location $location \
+    -buffer_name scan_output_logic -net_name scan_output_logic]
+  $buffer setDoNotTouch 1
+  puts "CTS: [$bterm getName] buffered apart from $loads"
 }
 detailed_placement
 

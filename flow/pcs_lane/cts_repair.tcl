@@ -1,7 +1,9 @@
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival at the registers, which the constraints
-# can find only once the tree exists.
+# can find only once the tree exists. Naming the first mode drops the constraints read before
+# the tree, so they are read again into it.
 set ::clock_tree_built 1
+set_mode func
 read_sdc $::env(CTS_REPAIR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -14,5 +16,20 @@ unset_dont_use [get_lib_cells */SDFH*]
 
 # REPAIR
 repair_timing_helper
+
+# SHIFT MODE HOLD
+# Hold in shift mode is signed off at SS and FF, and the first route missed it by up to 67 ps
+# from scan_in and the cfg inputs into their first flops. The shift constraints get scenes of
+# their own at both corners, so that this hold repair keeps functional setup. The functional
+# mode is set again afterwards, because later stages take its SDC alone.
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+read_sdc $::env(CTS_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_mode func
+
 detailed_placement
 check_placement -verbose
