@@ -117,7 +117,7 @@ yet. The commit is the one whose files the run used.
      - 11 tracks after global routing
      - 0
      - 2,655 placed
-     - this commit
+     - a197893
      - `lane second route <lane_second_route.rst>`__
    * - B01
      - pcs_top
