@@ -245,6 +245,34 @@ $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/$(PLACED).odb $(LANE_BACK_END)
 	rm -f $(LANE_RESULTS)/[4-6]_*
 	$(call layout,pcs_lane,finish,BACK_END=1)
 
+# TOP BACK END
+# The top's clock tree needs the lanes' insertion delay, so from the tree on it is built against
+# views of the routed lane, written from the lane's final database in sessions of their own. The
+# placed top and the views that CI reads stay as they are.
+LANE_ROUTED_VIEWS := $(LANE)/views_routed
+LANE_ROUTED_SDC := flow/pcs_top/lane_views_routed.sdc
+ROUTED_VIEW_INPUTS := $(LANE_RESULTS)/6_final.odb $(LANE_ROUTED_SDC) $(LANE_VIEW_SDC) $(LANE_SDC) $(SHARED_SDC) flow/scripts/write_views.tcl
+
+.PHONY: lane-routed-views route-top
+lane-routed-views: $(LANE_ROUTED_VIEWS)/pcs_lane_slow.lib $(LANE_ROUTED_VIEWS)/pcs_lane_fast.lib
+
+$(LANE_ROUTED_VIEWS)/pcs_lane_slow.lib: $(ROUTED_VIEW_INPUTS)
+	mkdir -p $(@D)
+	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(SLOW_LIBS)" DESIGN=pcs_lane CORNER_NAME=slow ODB=$< SDC=$(LANE_ROUTED_SDC) LIBERTY=$@)
+
+$(LANE_ROUTED_VIEWS)/pcs_lane_fast.lib: $(ROUTED_VIEW_INPUTS)
+	mkdir -p $(@D)
+	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(FAST_LIBS)" DESIGN=pcs_lane CORNER_NAME=fast ODB=$< SDC=$(LANE_ROUTED_SDC) LIBERTY=$@)
+
+# The top stops at global routing while its overflow is not cleared, so that no detailed route
+# starts on a congested database.
+TOP_BACK_END := flow/pcs_top/backend.mk flow/pcs_top/cts.tcl flow/pcs_top/cts_repair.tcl flow/pcs_top/route.tcl
+route-top: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/$(PLACED).odb $(TOP_BACK_END) $(LANE_ROUTED_VIEWS)/pcs_lane_slow.lib $(LANE_ROUTED_VIEWS)/pcs_lane_fast.lib
+	rm -f $(TOP_RESULTS)/[4-6]_*
+	$(call layout,pcs_top,grt,BACK_END=1 $(TOP_SETTINGS))
+
 cts route final views signoff:
 	@echo "$@: not part of the flow yet"; false
 

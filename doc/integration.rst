@@ -14,8 +14,8 @@ Placement and pins
   lane order with lane 0 at the west.
 * The flit streams are on the north edge above their lane slices. The AXI4-Lite port, the core
   and cfg clocks and resets, and the test pins are at the middle of the north edge.
-* ``pt_in`` enters on the west edge and ``pt_out`` leaves on the east edge, spread over the
-  block's height. The bus belongs to the neighbouring port group and passes through two
+* ``pt_in`` enters on the west edge and ``pt_out`` leaves on the east edge, on M4 every
+  0.192 um above the height of the lane row, so that the bus crosses the strip above the lanes. The bus belongs to the neighbouring port group and passes through two
   registers without reset.
 
 Clocks and resets

@@ -119,6 +119,17 @@ yet. The commit is the one whose files the run used.
      - 2,655 placed
      - a197893
      - `lane second route <lane_second_route.rst>`__
+   * - R10
+     - pcs_top
+     - clock tree and global route
+     - +13.5 (flow), -156.3 (core_clk, read alone)
+     - -2,816
+     - +45.6 (SS), +9.0 (FF)
+     - 42 tracks
+     -
+     -
+     - this record's commit
+     - `top first route <top_first_route.rst>`__
    * - B01
      - pcs_top
      - testbench on the RTL

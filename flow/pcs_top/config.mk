@@ -38,9 +38,16 @@ export SCAN_BAND_UM = 10.8
 export SCAN_BANDS = columns
 
 # PLACEMENT
-# Macro keep-outs stay at 1 um, so the 7.8 um strip between the lanes and the SRAMs and the
-# channels between them hold cells.
+# Macro keep-outs stay at 1 um, so the 7.8 um strip between the lanes and the SRAMs holds
+# cells. The channels between the lanes are blocked in the macro placement hook.
 export MACRO_PLACE_HALO = 1.0 1.0
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
+
+# LATER STAGES
+# The clock tree, routing and finishing settings join only for those stages, so that the placed
+# database stays the one that the checks and the early sign-off read.
+ifdef BACK_END
+include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk
+endif

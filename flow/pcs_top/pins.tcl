@@ -77,13 +77,16 @@ for {set lane 0} {$lane < 8} {incr lane} {
 
 # PASS-THROUGH PINS
 # The bus enters on the west edge and leaves on the east edge, bit for bit at the same height,
-# on M4 tracks spread over the core's height.
+# on M4 tracks spread over the height above the lane row. The lanes leave the top no horizontal
+# layer, so a bit whose pins sat beside them had to climb to the strip above the lanes and come
+# down again, and missed the cycle by up to 630 ps.
 set pass_in [concat [bus pt_in_data] pt_in_valid]
 set pass_out [concat [bus pt_out_data] pt_out_valid]
-set step [expr {floor(($::core_top - $::core_bottom) / [llength $pass_in] / 0.048) * 0.048}]
+set pass_bottom [expr {$::lane_bottom + $::lane_height + 1.0}]
+set step [expr {floor(($::core_top - $pass_bottom) / [llength $pass_in] / 0.048) * 0.048}]
 set index 0
 foreach in_pin $pass_in out_pin $pass_out {
-  set y [expr {$::core_bottom + 0.012 + $step * $index}]
+  set y [expr {round(($pass_bottom + $step * $index - 0.012) / 0.048) * 0.048 + 0.012}]
   place_pin -pin_name $in_pin -layer M4 -location [list 0.0 $y] -pin_size {0.4 0.024} -force_to_die_boundary
   place_pin -pin_name $out_pin -layer M4 -location [list $die_width $y] -pin_size {0.4 0.024} -force_to_die_boundary
   incr index
