@@ -128,7 +128,7 @@ yet. The commit is the one whose files the run used.
      - 42 tracks
      -
      -
-     - this record's commit
+     - 24a9e7b
      - `top first route <top_first_route.rst>`__
    * - B01
      - pcs_top
