@@ -75,3 +75,9 @@ define equivalence
 	  status=$$?; grep "Verdict" eqcheck.out | cut -c1-160; exit $$status
 endef
 
+
+# TOP BACK END
+# The top's tree stage runs the hook in tools/hooks first, which sets laypnr's own options and then
+# sources the top's tree script.
+TOP_BACK_END_HOOKS := tools/hooks/top_cts.tcl
+TOP_BACK_END_SETTINGS := PRE_CTS_TCL=$(PROJECT_DIR)/tools/hooks/top_cts.tcl TOP_CTS_TCL=$(PROJECT_DIR)/flow/pcs_top/cts.tcl
