@@ -253,25 +253,35 @@ LANE_ROUTED_VIEWS := $(LANE)/views_routed
 LANE_ROUTED_SDC := flow/pcs_top/lane_views_routed.sdc
 ROUTED_VIEW_INPUTS := $(LANE_RESULTS)/6_final.odb $(LANE_ROUTED_SDC) $(LANE_VIEW_SDC) $(LANE_SDC) $(SHARED_SDC) flow/scripts/write_views.tcl
 
-.PHONY: lane-routed-views route-top
-lane-routed-views: $(LANE_ROUTED_VIEWS)/pcs_lane_slow.lib $(LANE_ROUTED_VIEWS)/pcs_lane_fast.lib
+.PHONY: lane-routed-views grt-top route-top
+lane-routed-views: $(LANE_ROUTED_VIEWS)/pcs_lane_slow.lib $(LANE_ROUTED_VIEWS)/pcs_lane_typical.lib $(LANE_ROUTED_VIEWS)/pcs_lane_fast.lib
 
-$(LANE_ROUTED_VIEWS)/pcs_lane_slow.lib: $(ROUTED_VIEW_INPUTS)
+ROUTED_VIEW_SETTINGS = DESIGN=pcs_lane ODB=$< SPEF=$(LANE_RESULTS)/6_final.spef SDC=$(LANE_ROUTED_SDC) LIBERTY=$@
+
+$(LANE_ROUTED_VIEWS)/pcs_lane_slow.lib $(LANE_ROUTED_VIEWS)/pcs_lane.lef: $(ROUTED_VIEW_INPUTS)
 	mkdir -p $(@D)
-	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(SLOW_LIBS)" DESIGN=pcs_lane CORNER_NAME=slow ODB=$< SDC=$(LANE_ROUTED_SDC) LIBERTY=$@)
+	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(SLOW_LIBS)" CORNER_NAME=slow $(ROUTED_VIEW_SETTINGS) LEF=$(LANE_ROUTED_VIEWS)/pcs_lane.lef)
+
+$(LANE_ROUTED_VIEWS)/pcs_lane_typical.lib: $(ROUTED_VIEW_INPUTS)
+	mkdir -p $(@D)
+	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(TYPICAL_LIBS)" CORNER_NAME=typical $(ROUTED_VIEW_SETTINGS))
 
 $(LANE_ROUTED_VIEWS)/pcs_lane_fast.lib: $(ROUTED_VIEW_INPUTS)
 	mkdir -p $(@D)
-	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(FAST_LIBS)" DESIGN=pcs_lane CORNER_NAME=fast ODB=$< SDC=$(LANE_ROUTED_SDC) LIBERTY=$@)
+	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(FAST_LIBS)" CORNER_NAME=fast $(ROUTED_VIEW_SETTINGS))
 
-# The top stops at global routing while its overflow is not cleared, so that no detailed route
-# starts on a congested database.
-TOP_BACK_END := flow/pcs_top/backend.mk flow/pcs_top/cts.tcl flow/pcs_top/cts_repair.tcl flow/pcs_top/route.tcl
-route-top: $(TOP_RESULTS)/5_1_grt.odb
+# The top's global route is judged before any detailed route starts: grt-top stops there.
+TOP_BACK_END := flow/pcs_top/backend.mk flow/pcs_top/cts.tcl flow/pcs_top/cts_repair.tcl flow/pcs_top/route.tcl flow/pcs_top/final_report.tcl $(TOP_BACK_END_HOOKS)
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/6_final.odb
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/$(PLACED).odb $(TOP_BACK_END) $(LANE_ROUTED_VIEWS)/pcs_lane_slow.lib $(LANE_ROUTED_VIEWS)/pcs_lane_fast.lib
 	rm -f $(TOP_RESULTS)/[4-6]_*
-	$(call layout,pcs_top,grt,BACK_END=1 $(TOP_SETTINGS))
+	$(call layout,pcs_top,grt,BACK_END=1 $(TOP_SETTINGS) $(TOP_BACK_END_SETTINGS))
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_1_grt.odb $(LANE_RESULTS)/6_final.gds
+	rm -f $(TOP_RESULTS)/5_[2-9]_* $(TOP_RESULTS)/6_*
+	$(call layout,pcs_top,finish,BACK_END=1 $(TOP_SETTINGS) $(TOP_BACK_END_SETTINGS))
 
 cts route final views signoff:
 	@echo "$@: not part of the flow yet"; false

@@ -77,7 +77,14 @@
     "timescale": "1ns/10fs",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=peak +seed=2",
+      "+test=line_errors +seed=3",
+      "+test=replay_window +seed=4",
+      "+test=resets +seed=5",
+      "+test=link_start +seed=6",
+      "+test=lanes +seed=7",
+      "+test=registers +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,3 +34,8 @@ export CTS_SHIFT_SDC = $(PROJECT_DIR)/constraints/pcs_top_shift.sdc
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pcs_top/route.tcl
 export SKIP_REPORT_METRICS = 1
+
+# FINISHING
+# The lanes enter the top's GDS as the routed lane's own GDS. The SRAM model has no layout.
+export ADDITIONAL_GDS = $(BUILD_DIR)/pcs_lane/results/asap7/pcs_lane/base/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/pcs_top/final_report.tcl

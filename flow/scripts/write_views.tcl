@@ -13,8 +13,13 @@ read_sdc $::env(SDC)
 rename set_driving_cell {}
 rename set_driving_cell_of_block set_driving_cell
 
+# A routed block is timed on its extracted parasitics, a placed one on estimates.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name $::env(DESIGN)_$::env(CORNER_NAME) $::env(LIBERTY)
 
 # SCAN ARCS
