@@ -40,7 +40,7 @@ TOP_RESULTS := $(TOP)/results/asap7/pcs_top/base
 .PHONY: all synth floorplan place model ci clean
 .PHONY: synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
 .PHONY: lane-views check-lane check-top gray-lane equiv-lane early-lane early-top
-.PHONY: figures-lane figures-top congestion-top pictures
+.PHONY: figures-lane figures-top congestion-top pictures routed-pictures
 .PHONY: cts route final views signoff route-lane
 
 all: place
@@ -192,6 +192,15 @@ define draw
 endef
 
 pictures: doc/images/pcs_lane_placed.png doc/images/pcs_top_placed.png
+routed-pictures: doc/images/pcs_lane_routed.png doc/images/pcs_top_routed.png
+
+doc/images/pcs_lane_routed.png: $(LANE_RESULTS)/6_final.def scripts/draw_layout.tcl
+	mkdir -p $(@D)
+	$(call draw,$<,$@,$(KIT_LEFS))
+
+doc/images/pcs_top_routed.png: $(TOP_RESULTS)/6_final.def scripts/draw_layout.tcl
+	mkdir -p $(@D)
+	$(call draw,$<,$@,$(KIT_LEFS) $(SRAM_LEF) $(LANE_ROUTED_VIEWS)/pcs_lane.lef)
 
 doc/images/pcs_lane_placed.png: $(LANE_RESULTS)/$(PLACED).def scripts/draw_layout.tcl
 	mkdir -p $(@D)
@@ -212,7 +221,7 @@ early-lane: $(LANE_RESULTS)/$(PLACED).def
 	signoff run signoff/pcs_lane.toml -D build=$(BUILD_DIR) --early $<
 
 early-top: $(TOP)/synth/pcs_top.v lane-views
-	signoff run signoff/pcs_top.toml -D build=$(BUILD_DIR) --early $<
+	signoff run signoff/pcs_top.toml -D build=$(BUILD_DIR) -D lane_views=views --early $<
 
 # CONTINUOUS INTEGRATION
 # Synthesis and placement of the lane with its checks, equivalence, and the early sign-off of

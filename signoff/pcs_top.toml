@@ -1,9 +1,11 @@
-include = "signoff/pcs_top.limits.toml"
+include = ["signoff/pcs_top.limits.toml", "signoff/pcs_top_bumps.toml"]
 design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [vars]
 build = "build"
+# The lane views of the routed lane, or of the placed lane for an early run
+lane_views = "views_routed"
 
 [files]
 synth = "$build/pcs_top/synth/pcs_top.v"
@@ -29,9 +31,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "pcs_lane"
-lef = "$build/pcs_lane/views/pcs_lane.lef"
+lef = "$build/pcs_lane/$lane_views/pcs_lane.lef"
 gds = "$build/pcs_lane/results/asap7/pcs_lane/base/6_final.gds"
-lib = { slow = "$build/pcs_lane/views/pcs_lane_slow.lib", typical = "$build/pcs_lane/views/pcs_lane_typical.lib", fast = "$build/pcs_lane/views/pcs_lane_fast.lib" }
+lib = { slow = "$build/pcs_lane/$lane_views/pcs_lane_slow.lib", typical = "$build/pcs_lane/$lane_views/pcs_lane_typical.lib", fast = "$build/pcs_lane/$lane_views/pcs_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
