@@ -1,0 +1,1 @@
+FLAT_LIMITS = tests/cases/clocks_low_insertion.tcl

@@ -1,0 +1,1 @@
+dict set insertion_limit core_clk 450.0

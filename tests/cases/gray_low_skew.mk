@@ -1,0 +1,1 @@
+FLAT_LIMITS = tests/cases/gray_low_skew.tcl

@@ -1,0 +1,1 @@
+set skew_limit 100.0
