@@ -12,7 +12,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
-corner_libs = $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
+# The kit holds a second, later FF view of the RVT SIMPLE cells. The platform reads the first,
+# and so does every step here.
+corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))
 SLOW_LIBS := $(call corner_libs,SS)
 TYPICAL_LIBS := $(call corner_libs,TT)
 FAST_LIBS := $(call corner_libs,FF)
@@ -41,9 +43,14 @@ TOP_RESULTS := $(TOP)/results/asap7/pcs_top/base
 .PHONY: synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
 .PHONY: lane-views check-lane check-top gray-lane equiv-lane early-lane early-top
 .PHONY: figures-lane figures-top congestion-top pictures routed-pictures
-.PHONY: cts route final views signoff route-lane
+.PHONY: route-lane
 
-all: place
+# The default target builds both levels to GDS and collects the hand-off views, the pin orders
+# and the Gray pointer bus report.
+all:
+	$(MAKE) views
+	$(MAKE) gray-buses
+	$(MAKE) handoff
 
 synth: synth-lane synth-top
 floorplan: floorplan-lane floorplan-top
@@ -292,8 +299,61 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_1_grt.odb $(LANE_RESULTS)/6_final.g
 	rm -f $(TOP_RESULTS)/5_[2-9]_* $(TOP_RESULTS)/6_*
 	$(call layout,pcs_top,finish,BACK_END=1 $(TOP_SETTINGS) $(TOP_BACK_END_SETTINGS))
 
-cts route final views signoff:
-	@echo "$@: not part of the flow yet"; false
+# TOP ECO
+# The last violations of the routed top are repaired by a script on its routed database, whose
+# result is finished as the flow variant eco: the final report, the SPEF and the GDS. That
+# variant is the top's final layout.
+TOP_FINAL_VARIANT := eco
+ECO_RESULTS := $(TOP)/results/asap7/pcs_top/$(TOP_FINAL_VARIANT)
+TOP_FINAL := $(ECO_RESULTS)
+ECO_FILL_CELLS := $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+ECO_SETTINGS := SLOW_LIB_FILES="$(SLOW_LIBS) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/pcs_lane_slow.lib" \
+  FAST_LIB_FILES="$(FAST_LIBS) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/pcs_lane_fast.lib" \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FILL_CELLS="$(ECO_FILL_CELLS)" \
+  ECO_FUNC_SDC=$(TOP_SDC) ECO_SHIFT_SDC=constraints/pcs_top_shift.sdc \
+  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_REPORTS=$(ECO_RESULTS)
+.PHONY: eco-top
+eco-top: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/pcs_top/eco.tcl
+	mkdir -p $(@D)
+	rm -f $(@D)/*
+	$(call layout_script,flow/pcs_top/eco.tcl,$(ECO_SETTINGS) ECO_INPUT=$(TOP_RESULTS)/6_1_fill.odb ECO_OUTPUT=$@)
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(call layout,pcs_top,do-6_report do-gds,BACK_END=1 FLOW_VARIANT=eco $(TOP_SETTINGS) $(TOP_BACK_END_SETTINGS))
+
+# SIGN-OFF
+# Every level from its RTL to GDS, the top's ECO, the sign-off command on the lane and then on
+# the top, and the project's own scripts on the routed design. Every step runs even after an
+# earlier one failed, the failures are listed at the end, and then the target fails.
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
+SIGNOFF_STEPS := signoff-lane signoff-top scan-shift-final four-state block-checks shares ir-share handoff
+
+.PHONY: signoff views $(SIGNOFF_STEPS)
+signoff: views
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; false; else echo "make signoff: every step passed"; fi
+
+views: route-lane lane-routed-views route-top eco-top top-views
+
+signoff-lane:
+	signoff run signoff/pcs_lane.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/pcs_lane
+
+signoff-top:
+	signoff run signoff/pcs_top.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/pcs_top
+
+scan-shift-final:
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final SCAN_TOP_RESULTS=$(TOP_FINAL) SCAN_DIR=$(BUILD_DIR)/scan_final
+
+# BLOCK CHECKS AND HAND-OFF
+include scripts/checks.mk
+include flow/handoff.mk
 
 # FOUR-STATE SIMULATION
 # Two bench runs in the four-state simulator, where unknown control outputs after reset and
@@ -305,12 +365,15 @@ four-state:
 	$(call four_state,resets_random_start,+test=resets +seed=9 $(FOUR_STATE_RANDOM_START))
 
 # SCAN SHIFT
-# The placed netlists are shifted through every chain in scan mode: the lane alone, the top
-# with empty lanes, and the whole block with the lane's netlist in each lane. Each chain's
-# length and inversion are listed from the placed database, so a netlist under test never
-# predicts its own result. SCAN_CROSSED="chain:position chain:position" crosses two links of the
-# lane's netlist, and the target must then fail.
+# The netlists of one saved stage (SCAN_STAGE, by default the placed one, 6_final for the
+# routed layout) are shifted through every chain in scan mode: the lane alone, the top with
+# empty lanes, and the whole block with the lane's netlist in each lane. Each chain's length and
+# inversion are listed from the same database, so a netlist under test never predicts its own
+# result. SCAN_CROSSED="chain:position chain:position" crosses two links of the lane's netlist,
+# and the target must then fail.
 SCAN_DIR ?= $(BUILD_DIR)/scan
+SCAN_STAGE ?= $(PLACED)
+SCAN_TOP_RESULTS ?= $(TOP_RESULTS)
 SCAN_CELLS := $(SCAN_DIR)/cells.v
 SCAN_LANE_NETLIST := $(SCAN_DIR)/pcs_lane.v
 ifneq ($(SCAN_CROSSED),)
@@ -331,24 +394,24 @@ $(SCAN_CELLS): $(SLOW_LIBS)
 	TMPDIR=/tmp yosys -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
 	  > $(@D)/cells.log 2>&1 || (tail -5 $(@D)/cells.log; false)
 
-$(SCAN_DIR)/pcs_lane.v: $(LANE_RESULTS)/$(PLACED).odb
+$(SCAN_DIR)/pcs_lane.v: $(LANE_RESULTS)/$(SCAN_STAGE).odb
 	mkdir -p $(@D)
 	$(call layout_script,flow/scripts/write_netlist.tcl,ODB=$< DROP_PORTS= NETLIST=$@)
 
-$(SCAN_DIR)/pcs_top.v: $(TOP_RESULTS)/$(PLACED).odb
+$(SCAN_DIR)/pcs_top.v: $(SCAN_TOP_RESULTS)/$(SCAN_STAGE).odb
 	mkdir -p $(@D)
 	$(call layout_script,flow/scripts/write_netlist.tcl,ODB=$< DROP_PORTS= NETLIST=$@)
 
-$(SCAN_DIR)/pcs_lane.chains: $(LANE_RESULTS)/$(PLACED).odb scripts/scan_chains.tcl
+$(SCAN_DIR)/pcs_lane.chains: $(LANE_RESULTS)/$(SCAN_STAGE).odb scripts/scan_chains.tcl
 	mkdir -p $(@D)
 	$(call layout_script,scripts/scan_chains.tcl,ODB=$< REPORT=$(SCAN_DIR)/pcs_lane_chains.txt CHAINS=$@)
 	grep -h "^Scan" $(BUILD_DIR)/scan_chains.tcl.log
 
-$(SCAN_DIR)/pcs_block.chains: $(TOP_RESULTS)/$(PLACED).odb $(SCAN_DIR)/pcs_lane.chains scripts/scan_chains.tcl
+$(SCAN_DIR)/pcs_block.chains: $(SCAN_TOP_RESULTS)/$(SCAN_STAGE).odb $(SCAN_DIR)/pcs_lane.chains scripts/scan_chains.tcl
 	$(call layout_script,scripts/scan_chains.tcl,ODB=$< LANE_CHAINS=$(SCAN_DIR)/pcs_lane.chains REPORT=$(SCAN_DIR)/pcs_top_chains.txt CHAINS=$@)
 	grep -h "^Scan" $(BUILD_DIR)/scan_chains.tcl.log
 
-$(SCAN_DIR)/pcs_lane_crossed.v: $(LANE_RESULTS)/$(PLACED).odb $(SCAN_DIR)/pcs_lane.chains scripts/scan_cross_links.tcl
+$(SCAN_DIR)/pcs_lane_crossed.v: $(LANE_RESULTS)/$(SCAN_STAGE).odb $(SCAN_DIR)/pcs_lane.chains scripts/scan_cross_links.tcl
 	$(call layout_script,scripts/scan_cross_links.tcl,ODB=$< LISTING=$(SCAN_DIR)/pcs_lane_chains.txt LINKS="$(SCAN_CROSSED)" NETLIST=$@)
 	grep -h "^Scan links" $(BUILD_DIR)/scan_cross_links.tcl.log
 

@@ -36,6 +36,30 @@ designed for bumps at a 50 um pitch with 16 um pads, with supply entering along 
 under each pad. That pitch and pad size are an assumption of this block: a coarser bump map needs
 the drop to be checked again. Each SRAM is counted at 6 mW.
 
+The M9 straps run north to south, 2 um wide, one of each rail every 10 um, with VSS from
+x = 9.32 um and VDD from x = 14.32 um (from the die's south-west corner). The bump map that the
+sign-off assumes is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres x (um)
+     - Bump centres y (um)
+     - Bumps
+   * - VDD
+     - 19.32 + 50 i, i = 0 to 7
+     - 25 + 50 j, j = 0 to 4
+     - 40
+   * - VSS
+     - 44.32 + 50 i, i = 0 to 7
+     - 50 + 50 j, j = 0 to 3
+     - 32
+
+Each pad is centred on a strap of the other rail, so it covers two straps of its own rail, and
+feeds them at points every 2 um over the pad's 16 um (``signoff/pcs_top_bumps.toml``, written by
+``scripts/bump_sources.tcl``).
+
 Deliverables
 ------------
 

@@ -563,7 +563,11 @@ broadcast) and 100 ps of skew between that flop and the lanes' registers, so the
 time. The common read closes the release loop: 160 ps from the lane flags to the lane pins,
 450 ps at the top for the AND tree and the broadcast across half the row, and 303 ps left in the
 lane to its registers, so its input delay is 610 ps. The cfg inputs are static while they are
-used and are bounded as crossings.
+used and are bounded as crossings at 800 ps from the top's cfg_clk register to the lane's
+register. The top's registers sit at the middle of the north edge, about 200 um of buffered wire
+from the outer lanes, so the top takes 500 ps of that bound to the lane pins and the lane 300 ps
+(its input delay on these pins is 500 ps). The lane's own paths from these pins take about
+240 ps at SS.
 
 Floorplan
 ---------

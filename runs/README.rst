@@ -130,6 +130,28 @@ yet. The commit is the one whose files the run used.
      -
      - 24a9e7b
      - `top first route <top_first_route.rst>`__
+   * - R11
+     - pcs_top
+     - detailed route, GDS; sign-off without bench and DRC
+     - -3.8 (func SS, sign-off)
+     - -3.8
+     - -92.7 (shift SS, sign-off)
+     - 2 tracks
+     - 0
+     - 105,030 die
+     - 806354e
+     - `top second route <top_second_route.rst>`__
+   * - R12
+     - pcs_top
+     - ECO on the routed top, new grid; sign-off slack, electrical, IR
+     - +22.6 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 2 tracks
+     - 0
+     - 105,030 die
+     - 806354e and the working tree of the next commit
+     - `top second route <top_second_route.rst>`__
    * - B01
      - pcs_top
      - testbench on the RTL

@@ -2,32 +2,39 @@
 
 # BUMP MAP
 # Each rail has a bump every 50 um in x and y, and the two rails are offset by half a pitch in
-# both, so that every pad sits over one strap of its own rail. The M9 straps run north to south
-# every 25 um per rail, VSS at x = 9.32 um and VDD at x = 12.52 um (flow/pcs_top/pdn.tcl), and
-# reach from y = 4.311 to 245.979 um.
+# both. The M9 straps run north to south with one of each rail every 10 um, VSS from
+# x = 9.32 um and VDD from x = 14.32 um (flow/pcs_top/pdn.tcl), from y = 4.311 to 245.979 um.
+# Each pad is centred on a strap of the other rail, so that it covers two straps of its own.
 set bump_pitch 50.0
 set pad_size 16.0
 set point_step 2.0
+set strap_pitch 10.0
+set strap_width 2.0
 set strap_bottom 4.311
 set strap_top 245.979
 set die_width 419.634
 set die_height 250.29
 
+# rail, first strap x, first pad centre x and y
 set rails {
-  VDD {12.52 25.0}
-  VSS {34.32 50.0}
+  VDD {14.32 19.32 25.0}
+  VSS {9.32 44.32 50.0}
 }
 
-proc points {first_x first_y} {
-  upvar bump_pitch pitch pad_size pad point_step step strap_bottom bottom strap_top top
-  upvar die_width width die_height height
+proc points {first_strap pad_x pad_y} {
+  global bump_pitch pad_size point_step strap_pitch strap_width strap_bottom strap_top
+  global die_width die_height
   set found {}
-  for {set x $first_x} {$x < $width} {set x [expr {$x + $pitch}]} {
-    for {set y $first_y} {$y + $pad / 2 <= $height} {set y [expr {$y + $pitch}]} {
-      for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2} {set offset [expr {$offset + $step}]} {
-        set point_y [expr {$y + $offset}]
-        if {$point_y < $bottom || $point_y > $top} continue
-        lappend found [format {["M9", %.3f, %.3f]} $x $point_y]
+  set reach [expr {($pad_size - $strap_width) / 2.0}]
+  for {set x $pad_x} {$x + $pad_size / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $pad_y} {$y + $pad_size / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+      for {set strap $first_strap} {$strap < $die_width} {set strap [expr {$strap + $strap_pitch}]} {
+        if {abs($strap - $x) > $reach} continue
+        for {set offset [expr {-$pad_size / 2}]} {$offset <= $pad_size / 2} {set offset [expr {$offset + $point_step}]} {
+          set point_y [expr {$y + $offset}]
+          if {$point_y < $strap_bottom || $point_y > $strap_top} continue
+          lappend found [format {["M9", %.3f, %.3f]} $strap $point_y]
+        }
       }
     }
   }

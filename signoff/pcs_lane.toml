@@ -58,7 +58,7 @@ input_ns = [0.0, 0.602]
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = ["rx_lane_data*", "rx_lane_marker", "rx_lane_valid", "rx_lane_overflow", "rx_lane_full", "tx_lane_full", "stat_*"]

@@ -9,8 +9,8 @@ lane_views = "views_routed"
 
 [files]
 synth = "$build/pcs_top/synth/pcs_top.v"
-def = "$build/pcs_top/results/asap7/pcs_top/base/6_final.def"
-gds = "$build/pcs_top/results/asap7/pcs_top/base/6_final.gds"
+def = "$build/pcs_top/results/asap7/pcs_top/eco/6_final.def"
+gds = "$build/pcs_top/results/asap7/pcs_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -34,6 +34,7 @@ name = "pcs_lane"
 lef = "$build/pcs_lane/$lane_views/pcs_lane.lef"
 gds = "$build/pcs_lane/results/asap7/pcs_lane/base/6_final.gds"
 lib = { slow = "$build/pcs_lane/$lane_views/pcs_lane_slow.lib", typical = "$build/pcs_lane/$lane_views/pcs_lane_typical.lib", fast = "$build/pcs_lane/$lane_views/pcs_lane_fast.lib" }
+report = "$build/signoff/pcs_lane/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

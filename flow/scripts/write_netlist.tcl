@@ -10,4 +10,15 @@ foreach pattern $::env(DROP_PORTS) {
     }
   }
 }
-write_verilog $::env(NETLIST)
+
+# Fill, decap, tap and end cap cells carry no function and are left out.
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[string match {*FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]] \
+        || [string match {TAPCELL*} [$master getName]] || [$master getType] eq "CORE_SPACER"} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(NETLIST)

@@ -1,0 +1,119 @@
+# LIBRARIES
+set platform $::env(FLOW_HOME)/platforms/asap7
+define_corners slow fast
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $library
+}
+read_db $::env(ECO_INPUT)
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# CONSTRAINTS
+# Both modes are loaded, func first, each with its slow and fast scene, so that every repair
+# below sees setup and hold of both.
+set ::clock_tree_built 1
+set_mode func
+read_sdc $::env(ECO_FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+read_sdc $::env(ECO_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+set_mode func
+
+set block [ord::get_db_block]
+remove_fillers
+global_route -start_incremental
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+# PORT BUFFERS
+# A few scan ports run straight between a port and a lane's pin or a scan flop. Each switching
+# input that drives anything but a buffer gets a buffer of its own at the port, as every other
+# input has.
+set held_ports {core_clk cfg_clk tx_clk scan_clk scan_mode scan_en rx_clk*}
+set port_buffers 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT"} continue
+  set name [$port getName]
+  set held 0
+  foreach pattern $held_ports {
+    if {[string match $pattern $name]} {
+      set held 1
+    }
+  }
+  if {$held} continue
+  set net [$port getNet]
+  set bare 0
+  foreach term [$net getITerms] {
+    if {![string match {BUF*} [[[$term getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  lassign [$port getFirstPinLocation] found x y
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_port -net_name eco_port
+  puts "ECO: buffer at input $name"
+  incr port_buffers
+}
+
+# An output that a register drives directly gets a buffer before the port too. Tied outputs
+# never switch and keep their tie cells.
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT"} continue
+  set net [$port getNet]
+  set bare 0
+  foreach term [$net getITerms] {
+    set driver [[[$term getInst] getMaster] getName]
+    if {[$term isOutputSignal] && ![string match {BUF*} $driver] && ![string match {TIE*} $driver]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  lassign [$port getFirstPinLocation] found x y
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_port -net_name eco_port
+  puts "ECO: buffer at output [$port getName]"
+  incr port_buffers
+}
+puts "ECO: $port_buffers ports buffered"
+
+# SCAN ENABLE TREE
+# Every mode holds scan_en at a constant, so no repair of the flow ever sized its tree, and its
+# slew reached 0.5 ns at the scan flops. The constant is lifted for one repair of slew and
+# capacitance and then set again.
+set_mode shift
+unset_case_analysis [get_ports scan_en]
+set_mode func
+unset_case_analysis [get_ports scan_en]
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
+set_mode shift
+set_case_analysis 1 [get_ports scan_en]
+set_mode func
+
+# TIMING
+# Hold first, since the shift paths from the scan inputs into the lanes miss it, then setup.
+set_mode shift
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set_mode func
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+
+# LEGALIZE AND ROUTE
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1 \
+  -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(ECO_OUTPUT)
