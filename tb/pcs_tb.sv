@@ -162,6 +162,7 @@ module pcs_tb;
       "peak": begin
         rx_period = core_period;
         tx_period = core_period;
+        marker_period = 255;
       end
       "lanes": begin
         rx_period = NOMINAL_LINE_PERIOD * (1.0 + 200e-6);
@@ -210,6 +211,14 @@ module pcs_tb;
   // CLOCK GENERATION
   // cfg_clk is made in the same process as core_clk, so its rising edges meet core_clk's
   // in the same time step and no race separates the two domains.
+  // While the block is held in shift mode with scan_clk still, core_clk and cfg_clk keep
+  // running but the bench's own processes on them skip their cycles, and rx_clk and tx_clk
+  // stop low, so the bench and the far end pause with the block. scan_mode changes only at
+  // a falling edge of core_clk with cfg_clk low, to avoid a spurious edge at a clock mux.
+  bit freeze_request = 0;
+  bit clocks_frozen = 0;
+  real freeze_time = 0.0;
+
   initial begin
     wait (settings_ready);
     forever begin
@@ -222,14 +231,32 @@ module pcs_tb;
       cfg_clk = 1'b0;
       #(core_period / 2.0);
       core_clk = 1'b0;
+      if (freeze_request != clocks_frozen) begin
+        freeze_time = $realtime;
+        clocks_frozen = freeze_request;
+        scan_mode = freeze_request;
+        scan_en = freeze_request;
+      end
       #(core_period / 2.0);
     end
   end
+
+  // A PHY clock edge that falls in a hold is moved by the length of the hold, so every lane
+  // keeps its phase and its skew in words.
+  task automatic hold_line_clock();
+    real offset;
+    if (clocks_frozen) begin
+      offset = $realtime - freeze_time;
+      wait (!clocks_frozen);
+      #(offset);
+    end
+  endtask
 
   initial begin
     wait (settings_ready);
     #(tx_phase + 0.013);
     forever begin
+      hold_line_clock();
       tx_clk = 1'b1;
       #(tx_period / 2.0);
       tx_clk = 1'b0;
@@ -238,6 +265,8 @@ module pcs_tb;
   end
 
   logic [63:0] lane_word [LANES] = '{default: '0};
+  real lane_period [LANES];
+  longint unsigned lane_edges [LANES] = '{default: 0};
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic clock = 1'b0;
@@ -247,17 +276,21 @@ module pcs_tb;
     initial begin
       lane_word[lane] = '0;
       wait (settings_ready);
+      lane_period[lane] = rx_period;
       #(lane_phase[lane] + 0.007 * (lane + 1));
       forever begin
+        hold_line_clock();
         clock = 1'b1;
-        #(rx_period / 2.0);
+        #(lane_period[lane] / 2.0);
         clock = 1'b0;
-        #(rx_period / 2.0);
+        #(lane_period[lane] / 2.0);
       end
     end
 
-    always @(posedge clock)
+    always @(posedge clock) begin
       lane_word[lane] <= far_line.next_word(lane, $realtime);
+      lane_edges[lane]++;
+    end
   end
 
   // WATCHDOG
@@ -351,7 +384,7 @@ module pcs_tb;
     return value;
   endfunction
 
-  always @(posedge core_clk) begin
+  always @(posedge core_clk iff !clocks_frozen) begin
     core_cycle++;
 
     // RESET RULES AT THE PORTS
@@ -804,7 +837,7 @@ module pcs_tb;
   bit [1:0] b_stalled_resp = '0;
   bit [33:0] r_stalled_value = '0;
 
-  always @(posedge cfg_clk) begin
+  always @(posedge cfg_clk iff !clocks_frozen) begin
     cfg_cycle++;
     if (checks_on) begin
       if (!cfg_rst_n) begin
@@ -1508,6 +1541,21 @@ module pcs_tb;
     wait_progress("tx reset from an idle tx_flit");
   endtask
 
+  // A released lane finds its first marker within M words and locks on the third, so it
+  // must read locked within 3M words, with a margin for its reset and status synchronizers.
+  task automatic expect_relock(int lane, string what);
+    bit [31:0] value;
+    real release_time;
+    real limit;
+    release_time = $realtime;
+    limit = real'(3 * marker_period + 16) * rx_period + 40.0 * core_period;
+    value = '0;
+    while (!value[lane] && $realtime - release_time < limit)
+      reg_read(REG_STATUS, value);
+    if (!value[lane])
+      fail($sformatf("%s: lane %0d not locked %0.0f ns after the reset ended", what, lane, limit));
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     bit [31:0] earlier [COUNTERS];
@@ -1530,6 +1578,29 @@ module pcs_tb;
       pulse_core_reset(0.05 + 0.47 * step);
       wait_link("core reset");
       wait_progress("core reset");
+    end
+    // The lanes keep receiving through a core reset, so their lock is reported at once. The
+    // release is stepped across the position of lane 0's marker.
+    step("core reset alone, released near a marker: lanes stay locked, and the alignment after it is not counted");
+    for (int shift = 0; shift < 4; shift++) begin
+      int target;
+      target = (2 * marker_period - 54 + 6 * shift) % marker_period;
+      do begin
+        @(posedge rx_clk[0]);
+        #(0.05);
+      end while (far_tx.position != target);
+      pulse_core_reset(0.4);
+      core_cycles(30);
+      reg_read(REG_STATUS, value);
+      if (value[7:0] != 8'hFF)
+        fail($sformatf("LANE_LOCKED reads 0x%02h 30 core cycles after a core reset alone", value[7:0]));
+      wait_link("core reset, lanes locked");
+      wait_progress("core reset, lanes locked");
+      read_counters(later);
+      if (later[10] != 0)
+        fail($sformatf("DESKEW_HUNTS reads %0d after a core reset alone", later[10]));
+      if (later[2] != 0)
+        fail($sformatf("CRC_ERRORS reads %0d after a core reset alone", later[2]));
     end
     reg_expect(REG_NAK_TIMEOUT, 32'd600, '1, "NAK_TIMEOUT after core resets");
     reg_expect(REG_REPLAY_TIMEOUT, 32'd1100, '1, "REPLAY_TIMEOUT after core resets");
@@ -1654,6 +1725,7 @@ module pcs_tb;
       rx_rst_n[lane] = 1'b0;
       #(RESET_MIN_NS);
       rx_rst_n[lane] = 1'b1;
+      expect_relock(lane, $sformatf("rx reset of lane %0d", lane));
       wait_progress($sformatf("rx reset of lane %0d", lane));
       read_counters(later);
       if (later[10] - earlier[10] != 1)
@@ -1663,6 +1735,32 @@ module pcs_tb;
     end
     if (dut_restarts_seen != restarts)
       fail("an rx reset alone restarted the link");
+
+    // lane 0 held in rx reset: the receiver stays unaligned and delivers nothing
+    step("lane 0 held in rx reset for 400 ns: nothing is delivered until it relocks");
+    begin
+      int unsigned delivered;
+      read_counters(earlier);
+      rx_rst_n[0] = 1'b0;
+      wait_ns(100.0);
+      reg_read(REG_STATUS, value);
+      if (value[0] || value[8])
+        fail($sformatf("STATUS 0x%08h: lane 0 locked or receiver aligned during lane 0's rx reset", value));
+      delivered = rx_delivered;
+      wait_ns(300.0);
+      reg_read(REG_STATUS, value);
+      if (value[0] || value[8])
+        fail($sformatf("STATUS 0x%08h: lane 0 locked or receiver aligned during lane 0's rx reset", value));
+      if (rx_delivered != delivered)
+        fail($sformatf("%0d flits delivered during lane 0's rx reset", rx_delivered - delivered));
+      rx_rst_n[0] = 1'b1;
+      wait_progress("long rx reset of lane 0");
+      read_counters(later);
+      if (later[10] - earlier[10] != 1)
+        fail($sformatf("DESKEW_HUNTS rose by %0d over a long rx reset of lane 0, expected 1", later[10] - earlier[10]));
+      if (later[2] != earlier[2])
+        fail($sformatf("CRC_ERRORS rose by %0d over a long rx reset of lane 0", later[2] - earlier[2]));
+    end
 
     // cfg reset alone, with a read offered during it
     step("cfg reset alone, with a read offered during it");
@@ -2066,6 +2164,96 @@ module pcs_tb;
       fail($sformatf("%s: DESKEW_HUNTS rose by %0d, expected 1", what, hunts_after - hunts_before));
   endtask
 
+  // A lane whose words jumped keeps flagging its old marker slots until four misses unlock
+  // it, so an exact count of hunts starts only once DESKEW_HUNTS has held for 500 ns.
+  task automatic wait_steady(string what);
+    bit [31:0] earlier;
+    bit [31:0] later;
+    reg_read(REG_DESKEW_HUNTS, later);
+    for (int tries = 0; tries < 8; tries++) begin
+      earlier = later;
+      wait_ns(500.0);
+      reg_read(REG_DESKEW_HUNTS, later);
+      if (later == earlier)
+        break;
+    end
+    if (later != earlier)
+      fail($sformatf("%s: the receiver still hunts after 4 us", what));
+    wait_progress(what);
+    reg_expect(REG_STATUS, 32'h0000_05FF, 32'h0000_07FF, {what, ": STATUS once steady"});
+  endtask
+
+  // Shift mode with scan_clk held low gives no register of the block an edge, however the
+  // functional clocks run, so the block must resume exactly where it stopped.
+  task automatic hold_in_shift_mode(string what);
+    bit [31:0] earlier [COUNTERS];
+    bit [31:0] later [COUNTERS];
+    int unsigned naks;
+    int unsigned replays;
+    int unsigned lost;
+    step(what);
+    read_counters(earlier);
+    naks = dut_naks_seen;
+    replays = far.sent_replay;
+    lost = rx_board.skipped;
+    for (int hold = 0; hold < 4; hold++) begin
+      wait_ns(60.0 + 37.3 * hold);
+      freeze_request = 1'b1;
+      wait (clocks_frozen);
+      // a quarter cycle off the clock edges, so the release never races the clock process
+      #(32.25 * core_period);
+      freeze_request = 1'b0;
+      wait (!clocks_frozen);
+    end
+    wait_progress(what);
+    read_counters(later);
+    foreach (later[k])
+      if (k >= 2 && later[k] != earlier[k])
+        fail($sformatf("%s: %s rose by %0d", what, counter_name(k), later[k] - earlier[k]));
+    if (dut_naks_seen != naks || far.sent_replay != replays || rx_board.skipped != lost)
+      fail($sformatf("%s: %0d NAKs from the block, %0d replays by the far end, %0d flits lost", what,
+                     dut_naks_seen - naks, far.sent_replay - replays, rx_board.skipped - lost));
+    reg_expect(REG_STATUS, 32'h0000_05FF, 32'h0000_07FF, {what, ": STATUS"});
+  endtask
+
+  // Lane 0's rx_clk runs faster than core_clk can drain its elastic buffer. Afterwards lane 0
+  // is delayed by the words that it took ahead of the other lanes, so the skew is as before.
+  task automatic overflow_elastic_buffer(string what);
+    bit [31:0] hunts_before;
+    bit [31:0] value;
+    longint unsigned edges_fast;
+    longint unsigned edges_nominal;
+    bit seen_unlocked;
+    bit seen_unaligned;
+    real start;
+    step(what);
+    reg_read(REG_DESKEW_HUNTS, hunts_before);
+    edges_fast = lane_edges[0];
+    edges_nominal = lane_edges[1];
+    seen_unlocked = 1'b0;
+    seen_unaligned = 1'b0;
+    lane_period[0] = 0.8;
+    start = $realtime;
+    while ($realtime - start < 400.0) begin
+      reg_read(REG_STATUS, value);
+      seen_unlocked |= !value[0];
+      seen_unaligned |= !value[8];
+    end
+    lane_period[0] = rx_period;
+    @(posedge rx_clk[1]);
+    #(rx_period / 4.0);
+    far_line.add_skew(0, int'((lane_edges[0] - edges_fast) - (lane_edges[1] - edges_nominal)), $realtime);
+    if (!seen_unlocked)
+      fail($sformatf("%s: LANE_LOCKED[0] stayed 1", what));
+    if (!seen_unaligned)
+      fail($sformatf("%s: ALIGNED stayed 1", what));
+    wait_progress(what);
+    reg_expect(REG_STATUS, 32'h0000_05FF, 32'h0000_07FF, {what, ": STATUS after recovery"});
+    reg_read(REG_DESKEW_HUNTS, value);
+    if (value == hunts_before)
+      fail($sformatf("%s: DESKEW_HUNTS did not rise", what));
+  endtask
+
   task automatic test_lanes();
     bit [31:0] value;
     bit [31:0] hunts_before;
@@ -2074,6 +2262,8 @@ module pcs_tb;
     dut_traffic = 1'b1;
     far_traffic = 1'b1;
     wait_ns(400.0);
+
+    hold_in_shift_mode("shift mode with scan_clk still, four times under traffic: the block resumes where it stopped");
 
     // missed marker patterns under traffic
     markers_missed_locked(8'h40, "lane 6 misses 1, 3, then 3 + 1 + 3 markers and stays locked");
@@ -2117,6 +2307,33 @@ module pcs_tb;
     far_line.add_skew(7, -30, $realtime);
     wait_progress("skew removed");
 
+    // lane 0 early by 26 words, so that its deskew FIFO is the one that fills
+    step("every lane but lane 0 26 words late: lane 0 is the earliest lane, and the skew is tolerated");
+    for (int lane = 1; lane < LANES; lane++)
+      far_line.add_skew(lane, 26, $realtime);
+    wait_ns(1000.0);
+    wait_progress("lane 0 early by 26 words");
+
+    step("lane 0 early by 29 words: its deskew FIFO is full before every release, and nothing is delivered");
+    reg_read(REG_DESKEW_HUNTS, hunts_before);
+    for (int lane = 1; lane < LANES; lane++)
+      far_line.add_skew(lane, 3, $realtime);
+    wait_ns(300.0);
+    delivered = rx_delivered;
+    wait_ns(1000.0);
+    if (rx_delivered != delivered)
+      fail($sformatf("%0d flits delivered with lane 0 early by 29 words", rx_delivered - delivered));
+    reg_read(REG_STATUS, value);
+    if (value[8])
+      fail($sformatf("STATUS 0x%08h: receiver aligned with lane 0 early by 29 words", value));
+    // Every failed release is counted, and one comes at least every two marker periods.
+    reg_read(REG_DESKEW_HUNTS, value);
+    if (value - hunts_before < 4)
+      fail($sformatf("DESKEW_HUNTS rose by %0d in 1300 ns with lane 0 early by 29 words", value - hunts_before));
+    far_line.add_skew(0, 29, $realtime);
+    wait_progress("lane 0 skew removed");
+    wait_steady("lane 0 skew removed");
+
     // lane 5 disabled and enabled under traffic
     step("lane 5 disabled and enabled under traffic");
     set_line_strict(1'b0);
@@ -2138,6 +2355,8 @@ module pcs_tb;
     reg_read(REG_DESKEW_HUNTS, value);
     if (value - hunts_before != 1)
       fail($sformatf("DESKEW_HUNTS rose by %0d over a lane disable and enable, expected 1", value - hunts_before));
+
+    overflow_elastic_buffer("lane 0's rx_clk at 0.8 ns for 400 ns overflows its elastic buffer");
   endtask
 
   // A copy of the block's receiver, fed with every flit the far end puts on the line, gives the
