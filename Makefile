@@ -247,9 +247,10 @@ ci:
 	$(call timed,early-top)
 
 # FUNCTION
-# Design description, testbench and mutants, judged by sign-off on the RTL.
+# Design description, testbench, mutants and, since the RTL freeze, coverage, judged by sign-off
+# on the RTL.
 function:
-	signoff run signoff/pcs_top.toml -D build=$(BUILD_DIR) --only lock,design,bench,mutants
+	signoff run signoff/pcs_top.toml -D build=$(BUILD_DIR) --only lock,design,bench,mutants,coverage
 
 # LATER STAGES
 # LANE BACK END

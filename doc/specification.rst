@@ -594,6 +594,10 @@ scan flops and taps that is about 2,300 um^2, which at 58% needs 3,966 um^2 of c
      - 1.68:1
      - 52.3%
 
+This outline is fixed since the RTL freeze, which followed the first routed pass of both levels.
+The RTL has not changed since then, and a later change needs a reason from a report, a review or
+a failing test. The README names the freeze commit.
+
 In the lane the PHY pins are on the south edge and the core pins on the north edge, on M5. The
 receive logic is placed in the south part and the core logic in the north, with the FIFOs
 between them, so every Gray bus is short. Signals use M2 to M6, and the supply pins are M6

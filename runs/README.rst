@@ -150,7 +150,7 @@ yet. The commit is the one whose files the run used.
      - 2 tracks
      - 0
      - 105,030 die
-     - 806354e and the working tree of the next commit
+     - ae5919a (the ECO without its tie cell exception)
      - `top second route <top_second_route.rst>`__
    * - B01
      - pcs_top
