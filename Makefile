@@ -68,6 +68,8 @@ $(LANE)/synth/pcs_lane.v: $(LANE_RTL) $(LANE_SDC) constraints/pcs_lane_crossings
 $(TOP)/synth/pcs_top.v: $(TOP_RTL) $(TOP_SDC) constraints/pcs_top_crossings.tcl $(SHARED_SDC) tools/synthesize.tcl $(LANE_VIEW)
 	$(call synthesize,pcs_top,$(TOP_RTL),$(TOP_SDC),$(TOP)/synth,pcs_lane,$(SRAM_LIB) $(LANE_VIEW),$(SRAM_LEF) $(LANE_ABSTRACT))
 
+PYTHON_EXE ?= /opt/eda/bin/python3
+
 # LAYOUT
 # The flow starts from the synthesized netlist, and its constraints are read from the
 # repository so that the shared Tcl they source is found. Placement ends with a round of
@@ -205,7 +207,7 @@ doc/images/pcs_lane_routed.png: $(LANE_RESULTS)/6_final.def scripts/draw_layout.
 	mkdir -p $(@D)
 	$(call draw,$<,$@,$(KIT_LEFS))
 
-doc/images/pcs_top_routed.png: $(TOP_RESULTS)/6_final.def scripts/draw_layout.tcl
+doc/images/pcs_top_routed.png: $(TOP_FINAL)/6_final.def scripts/draw_layout.tcl
 	mkdir -p $(@D)
 	$(call draw,$<,$@,$(KIT_LEFS) $(SRAM_LEF) $(LANE_ROUTED_VIEWS)/pcs_lane.lef)
 
@@ -312,11 +314,11 @@ ECO_SETTINGS := SLOW_LIB_FILES="$(SLOW_LIBS) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/pc
   FAST_LIB_FILES="$(FAST_LIBS) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/pcs_lane_fast.lib" \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FILL_CELLS="$(ECO_FILL_CELLS)" \
   ECO_FUNC_SDC=$(TOP_SDC) ECO_SHIFT_SDC=constraints/pcs_top_shift.sdc \
-  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_REPORTS=$(ECO_RESULTS)
+  ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10 ECO_REPORTS=$(ECO_RESULTS)
 .PHONY: eco-top
 eco-top: $(ECO_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/pcs_top/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/pcs_top/eco.tcl flow/pcs_top/eco_enable.tcl
 	mkdir -p $(@D)
 	rm -f $(@D)/*
 	$(call layout_script,flow/pcs_top/eco.tcl,$(ECO_SETTINGS) ECO_INPUT=$(TOP_RESULTS)/6_1_fill.odb ECO_OUTPUT=$@)
@@ -324,6 +326,12 @@ $(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/pcs_top/eco.tcl
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(call layout,pcs_top,do-6_report do-gds,BACK_END=1 FLOW_VARIANT=eco $(TOP_SETTINGS) $(TOP_BACK_END_SETTINGS))
+
+# The top's final GDS holds the routed lane's own GDS in the lanes' cell, which the flow leaves
+# empty.
+TOP_GDS := $(TOP_FINAL)/pcs_top.gds
+$(TOP_GDS): $(ECO_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds flow/scripts/merge_block.py
+	$(PYTHON_EXE) flow/scripts/merge_block.py $(ECO_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds pcs_lane $@
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the top's ECO, the sign-off command on the lane and then on
@@ -341,7 +349,7 @@ signoff: views
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; false; else echo "make signoff: every step passed"; fi
 
-views: route-lane lane-routed-views route-top eco-top top-views
+views: route-lane lane-routed-views route-top eco-top $(TOP_GDS) top-views
 
 signoff-lane:
 	signoff run signoff/pcs_lane.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/pcs_lane

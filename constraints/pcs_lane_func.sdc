@@ -65,10 +65,14 @@ set_output_delay {*}$core_outside -min 0.0 $core_outputs
 # Configuration inputs come from cfg_clk registers at the top. cfg_clk does not enter the lane, and
 # every cfg_clk edge is a core_clk edge, so they are launched on core_clk. Their paths into the
 # lane are bounded as crossings at 800, of which the top's broadcast from the middle of the north
-# edge takes 500.
-set cfg_inputs [get_ports {cfg_lane_enable cfg_marker_period* cfg_lane_id*}]
-set_input_delay {*}$core_outside -max 500.0 $cfg_inputs
+# edge takes 420 and the lane's own run from its north pins to its rx registers 380. The lane
+# number is tied at the top and keeps 300.
+set cfg_inputs [get_ports {cfg_lane_enable cfg_marker_period*}]
+set_input_delay {*}$core_outside -max 420.0 $cfg_inputs
 set_input_delay {*}$core_outside -min 0.0 $cfg_inputs
+set lane_number [get_ports cfg_lane_id*]
+set_input_delay {*}$core_outside -max 300.0 $lane_number
+set_input_delay {*}$core_outside -min 0.0 $lane_number
 
 # SCAN PATHS
 # The chains carry data only in shift mode, whose constraints time them. The kit's scan flops

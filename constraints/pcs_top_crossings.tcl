@@ -16,10 +16,10 @@ set_false_path -hold -to $reset_clears
 # LANE CONFIGURATION
 # The lane enable and marker period leave cfg_clk registers for the lanes' rx and tx clocks,
 # where the enable is synchronized and the period copied only while the lane is disabled. Of the
-# crossing's 800 ps bound to the lane's register, the lane keeps 300 behind its pins.
+# crossing's 800 ps bound to the lane's register, the lane keeps 380 behind its pins.
 set lane_configuration [get_pins {u_lane*/cfg_lane_enable u_lane*/cfg_marker_period*}]
 # Configuration crossing into the lanes' clocks, the top's share
-set_max_delay 500.0 -ignore_clock_latency -to $lane_configuration
+set_max_delay 420.0 -ignore_clock_latency -to $lane_configuration
 # Configuration crossing, no hold relation to the lanes' clocks
 set_false_path -hold -to $lane_configuration
 

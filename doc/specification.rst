@@ -565,9 +565,10 @@ time. The common read closes the release loop: 160 ps from the lane flags to the
 lane to its registers, so its input delay is 610 ps. The cfg inputs are static while they are
 used and are bounded as crossings at 800 ps from the top's cfg_clk register to the lane's
 register. The top's registers sit at the middle of the north edge, about 200 um of buffered wire
-from the outer lanes, so the top takes 500 ps of that bound to the lane pins and the lane 300 ps
-(its input delay on these pins is 500 ps). The lane's own paths from these pins take about
-240 ps at SS.
+from the outer lanes, and the lane's rx registers about 130 um below its north pins. The top
+reaches the outer lanes' pins in about 400 ps at SS and the lane its rx registers in about
+360 ps, so the top takes 420 ps of the bound and the lane 380 ps (its input delay on these pins
+is 420 ps). The lane number is tied at the top and keeps the earlier 300 ps.
 
 Floorplan
 ---------

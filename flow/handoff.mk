@@ -77,7 +77,7 @@ GRAY_REPORT := $(FLAT_DIR)/gray_buses.txt
 LANE_HANDOFF := $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef \
   $(LANE_ROUTED_VIEWS)/pcs_lane.lef $(LANE_ROUTED_VIEWS)/pcs_lane_slow.lib \
   $(LANE_ROUTED_VIEWS)/pcs_lane_typical.lib $(LANE_ROUTED_VIEWS)/pcs_lane_fast.lib
-TOP_HANDOFF := $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
+TOP_HANDOFF := $(TOP_GDS) $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
   $(TOP_VIEWS)/pcs_top.lef $(TOP_VIEWS)/pcs_top_slow.lib $(TOP_VIEWS)/pcs_top_typical.lib \
   $(TOP_VIEWS)/pcs_top_fast.lib
 LANE_CONSTRAINTS := constraints/pcs_lane_func.sdc constraints/pcs_lane_shift.sdc $(SHARED_SDC) \
@@ -85,10 +85,10 @@ LANE_CONSTRAINTS := constraints/pcs_lane_func.sdc constraints/pcs_lane_shift.sdc
 TOP_CONSTRAINTS := constraints/pcs_top_func.sdc constraints/pcs_top_shift.sdc $(SHARED_SDC) \
   constraints/pcs_top_crossings.tcl
 
-# collect(level, routed results, views folder, constraints)
+# collect(level, routed results, views folder, constraints, GDS)
 define collect
 	mkdir -p $(HANDOFF)/$(1)/constraints
-	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(5) $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
 	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
 	cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typical.lib $(3)/$(1)_fast.lib $(HANDOFF)/$(1)/
@@ -98,8 +98,8 @@ endef
 
 handoff: $(LANE_HANDOFF) $(TOP_HANDOFF) $(LANE_CONSTRAINTS) $(TOP_CONSTRAINTS) pin-orders $(GRAY_REPORT)
 	rm -rf $(HANDOFF)
-	$(call collect,pcs_lane,$(LANE_RESULTS),$(LANE_ROUTED_VIEWS),$(LANE_CONSTRAINTS))
-	$(call collect,pcs_top,$(TOP_FINAL),$(TOP_VIEWS),$(TOP_CONSTRAINTS))
+	$(call collect,pcs_lane,$(LANE_RESULTS),$(LANE_ROUTED_VIEWS),$(LANE_CONSTRAINTS),$(LANE_RESULTS)/6_final.gds)
+	$(call collect,pcs_top,$(TOP_FINAL),$(TOP_VIEWS),$(TOP_CONSTRAINTS),$(TOP_GDS))
 	cp $(GRAY_REPORT) $(HANDOFF)/pcs_lane/gray_buses.txt
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	cd $(HANDOFF) && find . -type f | sort

@@ -1,15 +1,16 @@
 name,figure,value
+pcs_lane,bench_flit_cycles,2
 pcs_lane,bench_line_gbps,397.1
-pcs_lane,cell_area_um2,2654.97
+pcs_lane,cell_area_um2,2653.09
 pcs_lane,core_area_um2,3969.41
 pcs_lane,die_area_um2,4146.99
 pcs_lane,excepted_endpoints,9705
 pcs_lane,exceptions,23
-pcs_lane,hold_slack_ns,0.007833
+pcs_lane,hold_slack_ns,0.008922
 pcs_lane,max_delays_ns,0.8
 pcs_lane,period_ns,0.9411
-pcs_lane,power_mw,5.36301
-pcs_lane,setup_slack_ns,0.023487
+pcs_lane,power_mw,5.35517
+pcs_lane,setup_slack_ns,0.019706
 pcs_lane,synth_cells,9871
 pcs_lane,timed_endpoints,18592
-pcs_lane,wire_length_um,79958.8
+pcs_lane,wire_length_um,80639.1

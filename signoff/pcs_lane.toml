@@ -56,9 +56,14 @@ modes = ["func"]
 input_ns = [0.0, 0.602]
 
 [[timing.port]]
-name = ["cfg_*"]
+name = ["cfg_lane_enable", "cfg_marker_period*"]
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["cfg_lane_id*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
 
 [[timing.port]]
 name = ["rx_lane_data*", "rx_lane_marker", "rx_lane_valid", "rx_lane_overflow", "rx_lane_full", "tx_lane_full", "stat_*"]
@@ -83,11 +88,13 @@ stage = "layout"
 reason = "the flops become scan flops after the floorplan and are stitched after the first placement"
 
 # CROSSINGS
-# Listed first, so that the chain ends at the scan outputs are not taken by the FIFO entries.
+# Listed first, so that the chain ends at the scan outputs are not taken by the FIFO entries. The
+# entry names registers alone: a port named in it would count as asynchronous wherever it reaches
+# the register that ends a chain.
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["*"]
+from = ["u_*"]
 to = ["scan_out*"]
 reason = "the scan outputs carry the last flop of each chain, and are sampled only in shift mode, where one scan_clk clocks every chain"
 

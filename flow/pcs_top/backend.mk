@@ -36,6 +36,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pcs_top/route.tcl
 export SKIP_REPORT_METRICS = 1
 
 # FINISHING
-# The lanes enter the top's GDS as the routed lane's own GDS. The SRAM model has no layout.
-export ADDITIONAL_GDS = $(BUILD_DIR)/pcs_lane/results/asap7/pcs_lane/base/6_final.gds
+# The flow streams the top with the lanes' cell left empty, and flow/scripts/merge_block.py then
+# fills it from the routed lane's own GDS. The SRAM model has no layout.
+export GDS_ALLOW_EMPTY = fakeram.*|pcs_lane
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/pcs_top/final_report.tcl

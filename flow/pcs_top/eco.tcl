@@ -84,6 +84,8 @@ foreach port [$block getBTerms] {
 }
 puts "ECO: $port_buffers ports buffered"
 
+source [file join [file dirname [info script]] eco_enable.tcl]
+
 # SCAN ENABLE TREE
 # Every mode holds scan_en at a constant, so no repair of the flow ever sized its tree, and its
 # slew reached 0.5 ns at the scan flops. The constant is lifted for one repair of slew and
