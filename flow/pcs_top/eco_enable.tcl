@@ -82,4 +82,20 @@ connect $enable_cell B2 $waiting
 connect $enable_cell Y $enable
 [$gate findITerm ENA] disconnect
 connect $gate ENA $enable
+
+# A new input far from its driver gets a buffer halfway, since the gates stand at the clock gate
+# and some of their drivers do not.
+foreach {cell pin} [list $open_cell A1 $open_cell A2 $open_cell B $waiting_cell A $waiting_cell B $enable_cell B1] {
+  set net [[$cell findITerm $pin] getNet]
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} continue
+    lassign [[$term getInst] getLocation] from_x from_y
+    set distance [ord::dbu_to_microns [expr {abs($from_x - $gate_x) + abs($from_y - $gate_y)}]]
+    if {$distance < 30.0} continue
+    set middle [list [ord::dbu_to_microns [expr {($from_x + $gate_x) / 2}]] [ord::dbu_to_microns [expr {($from_y + $gate_y) / 2}]]]
+    insert_buffer -load_pins [list "[$cell getName]/$pin"] -buffer_cell BUFx4_ASAP7_75t_R -location $middle \
+      -buffer_name eco_enable_buffer -net_name eco_enable_buffer
+    puts "ECO: [$cell getName]/$pin buffered [format %.1f $distance] um from its driver"
+  }
+}
 puts "ECO: output gate enable rebuilt from [$ready getName]"
