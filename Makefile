@@ -38,6 +38,9 @@ LANE_RESULTS := $(LANE)/results/asap7/pcs_lane/base
 LANE_VIEW := $(LANE)/views/pcs_lane_slow.lib
 LANE_ABSTRACT := $(LANE)/views/pcs_lane.lef
 TOP_RESULTS := $(TOP)/results/asap7/pcs_top/base
+# The top's final layout is the result of its ECO stage, the flow variant eco.
+TOP_FINAL_VARIANT := eco
+TOP_FINAL := $(TOP)/results/asap7/pcs_top/$(TOP_FINAL_VARIANT)
 
 .PHONY: all synth floorplan place model ci clean
 .PHONY: synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
@@ -304,11 +307,8 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_1_grt.odb $(LANE_RESULTS)/6_final.g
 
 # TOP ECO
 # The last violations of the routed top are repaired by a script on its routed database, whose
-# result is finished as the flow variant eco: the final report, the SPEF and the GDS. That
-# variant is the top's final layout.
-TOP_FINAL_VARIANT := eco
+# result is finished as the flow variant eco: the final report, the SPEF and the GDS.
 ECO_RESULTS := $(TOP)/results/asap7/pcs_top/$(TOP_FINAL_VARIANT)
-TOP_FINAL := $(ECO_RESULTS)
 ECO_FILL_CELLS := $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 ECO_SETTINGS := SLOW_LIB_FILES="$(SLOW_LIBS) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/pcs_lane_slow.lib" \
   FAST_LIB_FILES="$(FAST_LIBS) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/pcs_lane_fast.lib" \
