@@ -64,5 +64,14 @@ Deliverables
 ------------
 
 GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and SDC of both levels, the pin orders and
-the Gray pointer bus report are built by ``make``. At this stage of the work only the placed
-databases and the lane's placed views exist.
+the Gray pointer bus report are built by ``make`` into ``build/handoff``, with a SHA256SUMS file.
+
+* The top's GDS holds the lane's own GDS in each of the eight lane instances.
+* Each Liberty view was written from the routed layout and its extracted parasitics, one corner
+  in a session of its own, from constraints without the ports' driving cell. The top's views time
+  the functional mode only.
+* The constraints source the sign-off command's helper for port budgets (``sdc.tcl`` of the
+  ``signoff`` installation), which is not part of the package.
+* The SRAM has a typical view only, so every figure through it is an estimate.
+* The pin order lists each signal pin with its edge, layer and position, in order along each
+  edge.

@@ -3,8 +3,8 @@ Runs
 
 One row for each run that decided something. Timing is at the slow corner (SS) in func mode
 with placement parasitics and ideal clocks unless a row says otherwise; hold is at the same
-corner. Overflow is from global routing and DRC from detailed routing, neither of which has run
-yet. The commit is the one whose files the run used.
+corner. Overflow is from global routing and DRC is the router's count, or the sign-off's where
+it ran. The commit is the one whose files the run used.
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +152,50 @@ yet. The commit is the one whose files the run used.
      - 105,030 die
      - ae5919a (the ECO without its tie cell exception)
      - `top second route <top_second_route.rst>`__
+   * - R13
+     - pcs_lane
+     - whole sign-off, SIGNOFF PASS
+     - +19.7 (sign-off)
+     - 0
+     - +8.9 (shift FF)
+     - 
+     - 0
+     - 4,147 die
+     - 42e753f
+     - `first sign-off <first_signoff.rst>`__
+   * - R14
+     - pcs_top
+     - whole sign-off, FAIL on one slew
+     - +30.8 (sign-off)
+     - 0
+     - +5.6 (shift FF)
+     - 2 tracks
+     - 0
+     - 105,030 die
+     - 42e753f
+     - `first sign-off <first_signoff.rst>`__
+   * - R15
+     - pcs_top
+     - whole sign-off, SIGNOFF PASS
+     - +30.4 (sign-off)
+     - 0
+     - +6.6 (shift FF)
+     - 2 tracks
+     - 0
+     - 105,030 die
+     - b30a178
+     - `first sign-off <first_signoff.rst>`__
+   * - R16
+     - block
+     - own checks on the layout of R15
+     - +29.6 (flat)
+     - 0
+     - +9.2 (flat, shift FF)
+     - 
+     - 
+     - 
+     - b30a178
+     - `first sign-off <first_signoff.rst>`__
    * - B01
      - pcs_top
      - testbench on the RTL

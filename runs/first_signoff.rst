@@ -1,0 +1,133 @@
+First sign-off
+==============
+
+These runs took both levels through the whole of the ``signoff`` command and the project's own
+checks on the same layout. The lane passed at its first whole run on this layout (R13). The top
+failed once on a single slew (R14) and passed after a change to its ECO (R15). The project's own
+checks then passed on that layout (R16).
+
+Lane (R13)
+----------
+
+The lane was rebuilt with its configuration inputs split from the top's budget (below) and run
+whole with ``--record``::
+
+  PASS  slack        33 of 33 items passed
+  PASS  mutants      2 of 2 items passed
+        all 86.667 % (at least 85), 26 of 30 caught
+        control 85 % (at least 70), 17 of 20 caught
+  PASS  ir           drop/VSS 0.26371 % (at most 0.5), 1.85 mV
+  PASS  drc, lvs, routing, crossings, clocks, coverage, gatesim, equiv
+  figures: setup_slack_ns=0.019706 hold_slack_ns=0.008922 power_mw=5.3552
+  SIGNOFF PASS pcs_lane: 26 passed
+
+Two faults had to be found on the way:
+
+* The crossing check took every core-side input, in another build every tx-side input, as
+  asynchronous. The entry for the scan outputs named every source (``from = ["*"]``), and an input
+  named in an entry that reaches a register of its own clock counts as asynchronous. The input
+  that reached the register at the end of a chain changed with each stitching. The entry now
+  names registers alone (``u_*``).
+* With 500 ps of the configuration crossing given to the top, the lane's own run from its north
+  pins to the rx registers missed by 63 ps, and with 300 ps the top missed by 4.4 ps flat. Both
+  sides were measured, and the split is now 420 ps at the top and 380 ps in the lane, while the
+  tied lane number keeps 300 ps.
+
+Top (R14, R15)
+--------------
+
+Before R14 three more faults were mended, found by partial sign-off runs:
+
+* LVS held the lanes' cell in the top's GDS to the lane's own GDS and found it different. Reading
+  the lane's GDS into the top's had merged every cell of the same name, so that each standard cell
+  of the lane got its shapes twice. The flow now leaves the lanes' cell empty, and
+  ``flow/scripts/merge_block.py`` fills it from the lane's GDS, sharing standard cells with the top
+  and renaming the lane's via cells. The same doubling had also shown markers of six rules in a
+  partial DRC run, which were gone with it.
+* The top's crossings into the lanes' pins and its tied AXI responses and unread address bits were
+  listed, each with its reason.
+* A gating check missed by 34.6 ps: ``rx_flit_ready`` reached the enable of the rx_flit output
+  register's clock gate through four gates, and that gate's clock arrives about 250 ps before the
+  registers that the port budget counts from. The ECO now builds that enable again with
+  ``rx_flit_ready`` through a single AO22 (``flow/pcs_top/eco_enable.tcl``).
+
+R14 then failed on one pin::
+
+  fail slew/func/SS: 1 pins over; worst eco_out_enable_cell/B1 0.3329 ns (at most 0.32)
+  SIGNOFF FAIL pcs_top (not signed off): 28 passed; failed: electrical
+
+The new AO22 stands at the clock gate, 77 um from the out_valid register. Each input of the new
+gates whose driver is over 30 um away now gets a buffer halfway, and R15 passed::
+
+  PASS  slack        39 of 39 items passed
+  PASS  ir           drop/VDD 1.118 %, drop/VSS 1.6496 % (at most 2.5), 11.5 mV
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  mutants      all 28 of 30, control 19 of 20
+  PASS  levels       1 of 1 items passed
+  PASS  goals        1 of 1 items passed
+  figures: setup_slack_ns=0.030371 hold_slack_ns=0.006576 power_mw=169.11
+  SIGNOFF PASS pcs_top: 29 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R14 (42e753f)
+     - R15 (b30a178)
+   * - Setup, worst (ps)
+     - +30.8
+     - +30.4
+   * - Hold, worst (ps)
+     - +5.6
+     - +6.6
+   * - Slew over the limit (pins)
+     - 1
+     - 0
+   * - IR drop, worst rail
+     - 1.65%
+     - 1.65%
+   * - Verdict
+     - FAIL (electrical)
+     - PASS
+
+Own checks (R16)
+----------------
+
+On the layout of R15: ``make block-checks`` passed (flat timing of both modes at SS and FF,
+the 32 Gray buses, the clocks of the whole block), ``make shares`` and ``make ir-share`` passed,
+and the scan shift simulation passed on the routed netlists through all 52 chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - FF
+   * - Flat setup, func / shift (ps)
+     - +29.6 / +318.2
+     - +422.4 / +537.4
+   * - Flat hold, func / shift (ps)
+     - +50.1 / +33.6
+     - +19.7 / +9.2
+   * - Gray buses, worst delay / skew (ps)
+     - 299.0 / 173.1
+     - 140.2 / 68.6
+   * - Insertion rx / tx / core (ps)
+     - 268.9 / 549.4 / 529.8
+     - 151.5 / 328.9 / 314.3
+   * - core_clk skew over the block (ps)
+     - 39.8
+     - 35.0
+   * - IR, lane + top (VSS)
+     - 0.26% + 1.65% = 1.91%
+     -
+
+Not covered here
+----------------
+
+* The flat run leaves the top's port paths to the top's sign-off, and in shift mode also the hold
+  of scan flops' functional inputs, which take SI while scan_en is 1 (``scripts/flat_timing.tcl``).
+* The clock slew at TT reads 59.6 ps against the limit of 60 ps at the top, and hold in shift mode
+  at FF has 6.6 ps: both pass with little in hand.
+* Every figure that touches the SRAMs rests on their typical-only model.
