@@ -196,6 +196,17 @@ it ran. The commit is the one whose files the run used.
      - 
      - b30a178
      - `first sign-off <first_signoff.rst>`__
+   * - R17
+     - both levels
+     - make signoff from a clean checkout, every step passed
+     - +30.4 (top), +19.7 (lane)
+     - 0
+     - +6.6 (top), +8.9 (lane)
+     - 2 tracks
+     - 0
+     - 
+     - bb346e7
+     - `first sign-off <first_signoff.rst>`__
    * - B01
      - pcs_top
      - testbench on the RTL

@@ -131,3 +131,31 @@ Not covered here
 * The clock slew at TT reads 59.6 ps against the limit of 60 ps at the top, and hold in shift mode
   at FF has 6.6 ps: both pass with little in hand.
 * Every figure that touches the SRAMs rests on their typical-only model.
+
+make signoff from a clean checkout (R17)
+----------------------------------------
+
+``make signoff`` ran in a fresh clone of commit bb346e7, with an empty build folder, in 29 minutes
+and 43 seconds on 8 threads, and ended with ``make signoff: every step passed``::
+
+  == signoff-lane
+  SIGNOFF PASS pcs_lane: 26 passed
+  == signoff-top
+  SIGNOFF PASS pcs_top: 29 passed
+  == scan-shift-final
+  scan shift lane: pass / scan shift top: pass / scan shift block: pass
+  == block-checks
+  check_flat_timing: PASS func slow, func fast, shift slow, shift fast
+  check_gray_buses: PASS slow, fast
+  check_clocks: PASS slow, fast
+  == shares
+  check_shares: whole block 0.0 % SLVT of 205771 cells
+  == ir-share
+  check_ir_share: passed
+  == handoff
+  check_pin_order: 3315 signal pins of pcs_top (north 1247, east 513, south 1042, west 513)
+
+The rebuilt layout gave the same sign-off figures as R13 and R15 (lane setup +19.7 ps and hold
++8.9 ps, top setup +30.4 ps and hold +6.6 ps, top IR 1.65%) and the same flat timing. The lock
+check reads N/A in a clone outside the project's usual place, which has no locked copies beside
+it.
