@@ -64,16 +64,21 @@ set flops $ordered
 
 # STITCH
 # Chains are cut to equal lengths. A chain must not end on the first stage of a synchronizer,
-# whose output may then reach only the second stage, so such a flop moves one place up.
+# whose output may then reach only the second stage. The bits of a pointer's first stage stand
+# side by side, so the last flop of the chain that is no first stage moves to its end.
 set total [llength $flops]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]
   set last [expr {($chain + 1) * $total / $chain_count - 1}]
   set members [lmap flop [lrange $flops $first $last] {lindex $flop 3}]
-  set end [lindex $members end]
-  if {[regexp {u_sync_[^.]*\.first_stage} [$end getName]]} {
-    set members [lreplace $members end-1 end $end [lindex $members end-1]]
+  set index [expr {[llength $members] - 1}]
+  while {$index >= 0 && [regexp {u_sync_[^.]*\.first_stage} [[lindex $members $index] getName]]} {
+    incr index -1
   }
+  if {$index < 0} {
+    error "Scan chain $chain: every flop is a synchronizer's first stage"
+  }
+  set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
 
   set port_index [expr {$port_offset + $chain}]
   set scan_in [$block findBTerm "scan_in\[$port_index\]"]
