@@ -207,6 +207,28 @@ it ran. The commit is the one whose files the run used.
      - 
      - bb346e7
      - `first sign-off <first_signoff.rst>`__
+   * - R18
+     - both levels
+     - make signoff from a clean checkout; the top's record check failed
+     - +4.4 (top), +22.6 (lane)
+     - 0
+     - +9.6 (top), +9.3 (lane)
+     - 
+     - 0
+     - 
+     - ccaa241
+     - `first sign-off <first_signoff.rst>`__
+   * - R19
+     - pcs_top
+     - whole sign-off with the figures recorded, on the layout of R18
+     - +4.4 (sign-off)
+     - 0
+     - +9.6
+     - 
+     - 0
+     - 105,030 die
+     - ccaa241
+     - `first sign-off <first_signoff.rst>`__
    * - B01
      - pcs_top
      - testbench on the RTL

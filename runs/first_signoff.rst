@@ -159,3 +159,61 @@ The rebuilt layout gave the same sign-off figures as R13 and R15 (lane setup +19
 +8.9 ps, top setup +30.4 ps and hold +6.6 ps, top IR 1.65%) and the same flat timing. The lock
 check reads N/A in a clone outside the project's usual place, which has no locked copies beside
 it.
+
+Chains placed again (R18, R19)
+------------------------------
+
+CI then failed on a clean clone: the lane's chain 4 ended on
+``u_tx_fifo.u_sync_write_pointer.first_stage[3]``. The stitch moved a chain's last flop up one
+place when it was a synchronizer's first stage, but the bits of one pointer's first stage stand
+side by side, so the flop moved up was one too. The lane's crossing check had not seen it, since
+the entry for the scan outputs covers every register that ends a chain. The stitch now moves the
+last flop that is no first stage to the chain's end (commit ccaa241), and the lane and top
+placement checks pass.
+
+``make signoff`` on a clean clone of ccaa241 (R18, 34 minutes) passed every step but one::
+
+  SIGNOFF PASS pcs_lane: 26 passed
+  SIGNOFF FAIL pcs_top (not signed off): 28 passed; failed: record
+        cell_area_um2 11369, recorded as 11650 (within 233)
+        setup_slack_ns 0.004361, recorded as 0.030371 (within 0.0188)
+        wire_length_um 9.7666e+05, recorded as 9.9982e+05 (within 2e+04)
+
+Placing the lanes again changed the top's layout, and its figures moved by more than the record
+check allows from those of R15. Every other check of the top passed (setup +4.4 ps, hold +9.6
+ps, IR 1.48%), and so did every project check: flat setup +20.0 ps and hold +9.7 ps, Gray buses
+301.6 ps and 153.1 ps at SS, core_clk skew 36.2 ps over the block, IR 0.29% + 1.48% = 1.77%. The
+top's figures were then recorded on the same layout (R19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R15 (b30a178)
+     - R18 (ccaa241)
+   * - Top setup, worst (ps)
+     - +30.4
+     - +4.4
+   * - Top hold, worst (ps)
+     - +6.6
+     - +9.6
+   * - Top IR, worst rail
+     - 1.65%
+     - 1.48%
+   * - Top placed cells
+     - 93,083
+     - 88,583
+   * - Lane setup / hold (ps)
+     - +19.7 / +8.9
+     - +22.6 / +9.3
+
+R19 on the layout of R18, with ``--record``::
+
+  PASS  slack        39 of 39 items passed
+  PASS  drc, lvs, ir, mutants, gatesim, clocks, sdc, levels, goals
+  figures: cell_area_um2=11369 wire_length_um=9.7666e+05 power_mw=168.5 setup_slack_ns=0.004361
+           hold_slack_ns=0.009627
+  SIGNOFF PASS pcs_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The top's rows of runs/signoff.csv now hold these figures; the lane's rows are those of R13, which
+R18 matched within the record check's margin.

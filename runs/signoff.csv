@@ -16,16 +16,16 @@ pcs_lane,timed_endpoints,18592
 pcs_lane,wire_length_um,80639.1
 pcs_top,bench_flit_cycles,2
 pcs_top,bench_line_gbps,397.1
-pcs_top,cell_area_um2,11650
+pcs_top,cell_area_um2,11369
 pcs_top,core_area_um2,99316.7
 pcs_top,die_area_um2,105030
 pcs_top,excepted_endpoints,24330
 pcs_top,exceptions,19
-pcs_top,hold_slack_ns,0.006576
+pcs_top,hold_slack_ns,0.009627
 pcs_top,max_delays_ns,1.22
 pcs_top,period_ns,0.9411
-pcs_top,power_mw,169.108
-pcs_top,setup_slack_ns,0.030371
-pcs_top,synth_cells,36348
+pcs_top,power_mw,168.497
+pcs_top,setup_slack_ns,0.004361
+pcs_top,synth_cells,36360
 pcs_top,timed_endpoints,53640
-pcs_top,wire_length_um,999824
+pcs_top,wire_length_um,976663
