@@ -35,3 +35,7 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.150]
+
+[[goal]]
+figure = "die_area_um2"
+max = 4147.0

@@ -80,3 +80,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_flit_cycles"
 max = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 105030.0
