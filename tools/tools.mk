@@ -19,6 +19,11 @@ endef
 LAYOUT_TOOL := $(shell command -v laypnr)
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
+# laypnr's hold repair pads ends that already meet the margin, as an allowance for crosstalk that
+# no limit of this block asks for. In the top's ECO that took 3,369 buffers (R18), some of them
+# on the paths of setup-critical inputs, so the ECO repairs only the ends that miss.
+LAYOUT_HOLD_OPTIONS := -hold_missed_only
+
 # layout(design, targets, settings): the flow's own targets, with the synthesized netlist taken
 # as made
 define layout
@@ -76,8 +81,32 @@ define equivalence
 endef
 
 
+# TREE OPTIONS
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. At the top it also aims
+# the slew at the register pins below its own default, since the leaves set the clock slew that
+# sign-off judges at TT (57.5 ps of 60 in R18).
+LANE_CTS_OPTIONS := -max_skew 30
+TOP_CTS_OPTIONS := -max_skew 30 -max_sink_slew 40
+LANE_BACK_END_SETTINGS := LAYOUT_CTS_OPTIONS="$(LANE_CTS_OPTIONS)"
+
+# HOLD REPAIR
+# laypnr's hold repair pads every end that meets a margin of 0 or more by up to 3% of the area,
+# as an allowance for crosstalk. After global routing that took 1,900 cells beyond the misses,
+# on estimated wires. A margin just under 0 turns the padding off, so the tree and route stages
+# repair only the misses, and the ECO sets the sign-off margin on extracted parasitics.
+TOP_EARLY_HOLD_MARGIN := -0.1
+
+# From the tree on, the top's hold repair may use the kit's delay cells (HB1xp67 to HB4xp67),
+# which the platform's *xp* pattern bars with the other weak cells. The pattern is split by the
+# cells' first letters so that every other cell it named stays barred. The settings below follow
+# the flow's own on make's command line, so this list takes the place of LAYOUT_DONT_USE there.
+TOP_BACK_END_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
 # TOP BACK END
 # The top's tree stage runs the hook in tools/hooks first, which sets laypnr's own options and then
 # sources the top's tree script.
 TOP_BACK_END_HOOKS := tools/hooks/top_cts.tcl
-TOP_BACK_END_SETTINGS := PRE_CTS_TCL=$(PROJECT_DIR)/tools/hooks/top_cts.tcl TOP_CTS_TCL=$(PROJECT_DIR)/flow/pcs_top/cts.tcl
+TOP_BACK_END_SETTINGS := PRE_CTS_TCL=$(PROJECT_DIR)/tools/hooks/top_cts.tcl TOP_CTS_TCL=$(PROJECT_DIR)/flow/pcs_top/cts.tcl \
+  LAYOUT_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" DONT_USE_CELLS="$(TOP_BACK_END_DONT_USE)" \
+  HOLD_SLACK_MARGIN=$(TOP_EARLY_HOLD_MARGIN) SHIFT_HOLD_SLACK_MARGIN=$(TOP_EARLY_HOLD_MARGIN)
