@@ -181,6 +181,14 @@ figures-lane: $(LANE_RESULTS)/$(PLACED).odb
 figures-top: $(TOP_RESULTS)/$(PLACED).odb lane-views
 	$(call figures,$(TOP),$(TOP_RESULTS),$(SRAM_LIB) $(LANE_VIEW),$(SRAM_LIB) $(LANE)/views/pcs_lane_fast.lib,pcs_top,$(TOP_SDC),constraints/pcs_top_shift.sdc)
 
+# CELL CLASSES
+# The routed top's own cells by the step that placed them, with the hold cells by the pins that
+# they pad.
+.PHONY: cell-classes
+cell-classes: $(TOP_FINAL)/6_final.odb scripts/report_cell_classes.tcl
+	$(call layout_script,scripts/report_cell_classes.tcl,ODB=$< REPORT=$(TOP)/cell_classes.txt)
+	cat $(TOP)/cell_classes.txt
+
 # CONGESTION
 # A global route of the placed top, in a session of its own, gives the overflow by layer before
 # the clock tree is built.
@@ -265,7 +273,7 @@ route-lane: $(LANE_RESULTS)/6_final.odb
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/$(PLACED).odb $(LANE_BACK_END)
 	rm -f $(LANE_RESULTS)/[4-6]_*
-	$(call layout,pcs_lane,finish,BACK_END=1)
+	$(call layout,pcs_lane,finish,BACK_END=1 $(LANE_BACK_END_SETTINGS))
 
 # TOP BACK END
 # The top's clock tree needs the lanes' insertion delay, so from the tree on it is built against
@@ -293,7 +301,8 @@ $(LANE_ROUTED_VIEWS)/pcs_lane_fast.lib: $(ROUTED_VIEW_INPUTS)
 	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(FAST_LIBS)" CORNER_NAME=fast $(ROUTED_VIEW_SETTINGS))
 
 # The top's global route is judged before any detailed route starts: grt-top stops there.
-TOP_BACK_END := flow/pcs_top/backend.mk flow/pcs_top/cts.tcl flow/pcs_top/cts_repair.tcl flow/pcs_top/route.tcl flow/pcs_top/final_report.tcl $(TOP_BACK_END_HOOKS)
+TOP_BACK_END := flow/pcs_top/backend.mk flow/pcs_top/cts.tcl flow/pcs_top/cts_repair.tcl flow/pcs_top/route.tcl flow/pcs_top/final_report.tcl \
+  flow/scripts/scan_reorder.tcl $(TOP_BACK_END_HOOKS)
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 route-top: $(TOP_RESULTS)/6_final.odb
 
@@ -312,9 +321,9 @@ ECO_RESULTS := $(TOP)/results/asap7/pcs_top/$(TOP_FINAL_VARIANT)
 ECO_FILL_CELLS := $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 ECO_SETTINGS := SLOW_LIB_FILES="$(SLOW_LIBS) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/pcs_lane_slow.lib" \
   FAST_LIB_FILES="$(FAST_LIBS) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/pcs_lane_fast.lib" \
-  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FILL_CELLS="$(ECO_FILL_CELLS)" \
+  DONT_USE_CELLS="$(TOP_BACK_END_DONT_USE)" FILL_CELLS="$(ECO_FILL_CELLS)" \
   ECO_FUNC_SDC=$(TOP_SDC) ECO_SHIFT_SDC=constraints/pcs_top_shift.sdc \
-  ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10 ECO_REPORTS=$(ECO_RESULTS)
+  ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10 ECO_SHIFT_HOLD_MARGIN=15 ECO_HOLD_OPTIONS="$(LAYOUT_HOLD_OPTIONS)" ECO_REPORTS=$(ECO_RESULTS)
 .PHONY: eco-top
 eco-top: $(ECO_RESULTS)/6_final.odb
 

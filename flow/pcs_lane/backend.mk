@@ -13,7 +13,8 @@ export HOLD_SLACK_MARGIN = 15
 # All three trees come from one call, because only then are the branches behind the clock gates
 # balanced against the rest. Each domain gets its own layers in the hook.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pcs_lane/cts.tcl
-export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30
+# LAYOUT_CTS_OPTIONS holds the tree builder's own options, which tools/ sets.
+export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} $(LAYOUT_CTS_OPTIONS)
 
 # The port budgets follow the tree, so the constraints are read again before the repair, which
 # also sees the shift constraints for hold.

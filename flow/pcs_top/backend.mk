@@ -14,19 +14,26 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_VIEW) $(LANE_ROUTED_VIEWS)/p
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_VIEW) $(LANE_ROUTED_VIEWS)/pcs_lane_fast.lib
 
 # MARGINS (ps)
+# The hold margins of the tree and route stages come from tools/ with the top's other settings
+# of the tree. The ECO adds the sign-off margin on extracted parasitics.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
-export SHIFT_HOLD_SLACK_MARGIN = 5
 
 # CLOCK TREE
 # One call builds every tree, with the lanes' clock pins as sinks. The SRAM clock pins are kept
 # off the tree in the hook and joined to the register tree afterwards.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pcs_top/cts.tcl
-export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30
+# LAYOUT_CTS_OPTIONS holds the tree builder's own options, which tools/ sets.
+export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} $(LAYOUT_CTS_OPTIONS)
 
 # The port budgets follow the tree, so the constraints are read again before the repair, which
 # also sees the shift constraints for hold.
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# The chains are stitched again by the leaves of the built tree before any hold repair, so that
+# a link joins two flops of one leaf wherever it can. Leaves are walked in columns twice as wide as
+# those of the first stitch.
+export SCAN_REORDER_TCL = $(PROJECT_DIR)/flow/scripts/scan_reorder.tcl
+export SCAN_REORDER_BAND_UM = 21.6
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/pcs_top/cts_repair.tcl
 export CTS_REPAIR_SDC = $(PROJECT_DIR)/constraints/pcs_top_func.sdc
 export CTS_SHIFT_SDC = $(PROJECT_DIR)/constraints/pcs_top_shift.sdc

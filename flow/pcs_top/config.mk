@@ -18,9 +18,11 @@ export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.l
 # The first synthesis gives 6,905 um2 of the top's own cells once its flops are scan flops.
 # With the eight lanes (33,176 um2) and eight SRAMs (11,236 um2) that is 51,317 um2, which at 52%
 # needs 98,700 um2 of core. At 1.7:1 that is 409.6 x 240.9 um, rounded to 7,611 sites by 895
-# rows. The die adds 4.32 um on every side, so the lanes and SRAMs sit on whole tracks.
+# rows. The die adds 4.32 um on the south, west and north sides, so the lanes and SRAMs sit on
+# whole tracks, and ends at x = 419.63 um on the east, which gives the outline fixed at RTL freeze
+# (419.63 x 250.29 um, 105,029 um2).
 export CORE_AREA = 4.32 4.32 415.314 245.97
-export DIE_AREA = 0 0 419.634 250.29
+export DIE_AREA = 0 0 419.63 250.29
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pcs_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pcs_top/macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pcs_top/pdn.tcl

@@ -31,3 +31,41 @@ foreach inst [$block getInsts] {
 }
 
 set_wire_rc -clock -layer M5
+
+# SCAN CLOCK TREE
+# The functional constraints stop scan_clk, so placement buffered its net as data, a chain of
+# eight buffers along the lanes that put the lanes' scan flops 260 ps behind the top's in shift
+# mode. Those buffers are taken out here and scan_clk is declared for the tree builder alone, so
+# that it gets a tree to the lanes' scan_clk pins balanced on their own insertion delay. The
+# constraints are read afresh after the tree.
+proc scan_clock_buffers {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend found $inst
+      lappend found {*}[scan_clock_buffers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+set scan_clock_net [[$block findBTerm scan_clk] getNet]
+set removed 0
+foreach buffer [scan_clock_buffers $scan_clock_net] {
+  set output [[$buffer findITerm Y] getNet]
+  foreach term [$output getITerms] {
+    if {[$term isInputSignal]} {
+      $term disconnect
+      $term connect $scan_clock_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "CTS: $removed placement buffers taken off scan_clk"
+
+source $::env(PROJECT_DIR)/constraints/cicada_clocks.tcl
+unset_case_analysis [get_ports scan_clk]
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]

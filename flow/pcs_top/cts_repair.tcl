@@ -8,6 +8,9 @@ foreach {sram register_pin} $::sram_clock_pins {
   puts "CTS: $sram clock on [$net getName]"
 }
 
+# SCAN CHAINS BY LEAF
+source $::env(SCAN_REORDER_TCL)
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival at the registers, which the constraints
 # can find only once the tree exists. Naming the first mode drops the constraints read before

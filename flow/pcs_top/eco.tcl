@@ -32,8 +32,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 # PORT BUFFERS
 # A few scan ports run straight between a port and a lane's pin or a scan flop. Each switching
-# input that drives anything but a buffer gets a buffer of its own at the port, as every other
-# input has.
+# input that drives anything but a buffer or a delay cell gets a buffer of its own at the port,
+# as every other input has.
 set held_ports {core_clk cfg_clk tx_clk scan_clk scan_mode scan_en rx_clk*}
 set port_buffers 0
 foreach port [$block getBTerms] {
@@ -49,7 +49,7 @@ foreach port [$block getBTerms] {
   set net [$port getNet]
   set bare 0
   foreach term [$net getITerms] {
-    if {![string match {BUF*} [[[$term getInst] getMaster] getName]]} {
+    if {![regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {
       set bare 1
     }
   }
@@ -70,7 +70,7 @@ foreach port [$block getBTerms] {
   set bare 0
   foreach term [$net getITerms] {
     set driver [[[$term getInst] getMaster] getName]
-    if {[$term isOutputSignal] && ![string match {BUF*} $driver] && ![string match {TIE*} $driver]} {
+    if {[$term isOutputSignal] && ![regexp {^(BUF|HB|TIE)} $driver]} {
       set bare 1
     }
   }
@@ -83,6 +83,34 @@ foreach port [$block getBTerms] {
   incr port_buffers
 }
 puts "ECO: $port_buffers ports buffered"
+
+# SCAN INPUT DELAY
+# The tester drives the scan inputs at the mean scan_clk arrival over the whole block, which the
+# lanes' scan flops set, and that comes later than the mean of the top's own flops. Each scan
+# input whose first link ends on a scan flop of the top gets a delay cell behind its port buffer,
+# so that the link keeps its hold margin against either reference. Shift setup has microseconds
+# in hand.
+set delayed 0
+foreach port [$block getBTerms] {
+  if {![string match scan_in* [$port getName]]} continue
+  set net [$port getNet]
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
+      set net [[[$term getInst] findITerm Y] getNet]
+    }
+  }
+  set to_flop 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [string match SDFH* [[[$term getInst] getMaster] getName]]} {
+      set to_flop 1
+    }
+  }
+  if {!$to_flop} continue
+  insert_buffer -net [$net getName] -buffer_cell HB4xp67_ASAP7_75t_R -buffer_name eco_scan_delay \
+    -net_name eco_scan_delay
+  incr delayed
+}
+puts "ECO: $delayed scan inputs delayed"
 
 source [file join [file dirname [info script]] eco_enable.tcl]
 
@@ -102,10 +130,11 @@ set_mode func
 
 # TIMING
 # Hold first, since the shift paths from the scan inputs into the lanes miss it, then setup.
+# ECO_HOLD_OPTIONS holds the router's own options for hold repair.
 set_mode shift
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS) -verbose
 set_mode func
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # LEGALIZE AND ROUTE
