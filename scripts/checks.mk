@@ -36,8 +36,9 @@ block-checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k flat-timing gray-buses clocks
 
 # FLAT TIMING
-# Setup and hold of both modes at both corners, one corner a session. Every run goes ahead when
-# another fails, so that all four summaries are written.
+# Setup and hold of both modes at both corners, one corner a session. The func runs also judge
+# the top's ports by interface, and the shift runs every scan chain link. Every run goes ahead
+# when another fails, so that all four summaries are written.
 flat-timing:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k flat-func-slow flat-func-fast flat-shift-slow flat-shift-fast
 

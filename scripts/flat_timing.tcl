@@ -173,14 +173,47 @@ if {$::env(MODE) eq "shift"} {
 }
 
 # PORT PATHS
-# Each level's sign-off holds the top's ports to their budgets against the mean clock arrival at
-# that level's own registers. Flat, that mean also counts the lanes' registers, which in shift
-# mode take scan_clk later than the top's, so the port paths would be judged against another
-# reference. They are left to the sign-off, and this run times every path between registers.
-# Port paths, held to the top's own budgets by its sign-off
-set_false_path -from [all_inputs -no_clocks]
-# Port paths, held to the top's own budgets by its sign-off
-set_false_path -to [all_outputs]
+# The top's budgets are read flat, so each counts from the mean clock arrival at every register
+# of its clock in the block, the lanes' included. In func mode each interface is judged as a
+# group. The reset inputs are asynchronous and carry only their 800 ps bound, so they are judged
+# for setup alone.
+set port_groups {}
+if {$::env(MODE) eq "func"} {
+  set port_groups {
+    phy_rx_data {phy_rx_data*} {setup hold}
+    phy_tx_data {phy_tx_data*} {setup hold}
+    rx_flit {rx_flit_*} {setup hold}
+    tx_flit {tx_flit_*} {setup hold}
+    pt_in {pt_in_*} {setup hold}
+    pt_out {pt_out_*} {setup hold}
+    s_axi {s_axi_*} {setup hold}
+    resets {core_rst_n cfg_rst_n tx_rst_n rx_rst_n*} {setup}
+  }
+
+  # Clocks, and the scan ports that func mode holds low or cuts
+  set still_ports [lmap port [get_ports {rx_clk* tx_clk core_clk cfg_clk scan_*}] {get_full_name $port}]
+}
+
+# In shift mode the chain ports are judged as the first and last links of each chain. The
+# tester's budgets on the other ports are left to each level's sign-off.
+if {$::env(MODE) eq "shift"} {
+  set other_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_in* [get_full_name $port]]} {
+      lappend other_inputs $port
+    }
+  }
+  set other_outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend other_outputs $port
+    }
+  }
+  # Ports outside the chains, held to the tester's budgets by each level's sign-off
+  set_false_path -from $other_inputs
+  # Ports outside the chains, held to the tester's budgets by each level's sign-off
+  set_false_path -to $other_outputs
+}
 
 # PARTITIONS
 proc partition {name} {
@@ -188,6 +221,18 @@ proc partition {name} {
     return $lane
   }
   return top
+}
+
+# Lane pins by the nets on both their sides. A net inside a lane has its pin's name.
+set lane_edges {}
+foreach lane $lanes {
+  foreach pin [get_pins $lane/*] {
+    set name [get_full_name $pin]
+    dict set lane_edges $name $name
+    foreach net [get_nets -quiet -of_objects $pin] {
+      dict set lane_edges [get_full_name $net] $name
+    }
+  }
 }
 
 # The partitions that a path passes, in order.
@@ -202,11 +247,298 @@ proc crossing {path} {
   return [join $passed ">"]
 }
 
+# PORT GROUPS
+# An input that nothing reads, or an output tied to a constant, has no path. Any other port
+# without a path in a check that its group needs is unconstrained.
+proc carries_signal {port} {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} {
+    return 0
+  }
+  if {[dict exists $::lane_edges [get_full_name $net]]} {
+    return 1
+  }
+  set pins [get_pins -quiet -of_objects $net]
+  if {[get_property $port direction] eq "input"} {
+    return [expr {[llength $pins] > 0}]
+  }
+  foreach pin $pins {
+    if {![string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A path's ends as text, since path objects go stale at the next search.
+proc path_line {path} {
+  return "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+}
+
+set port_rows {}
+set port_worst {}
+set grouped {}
+set idle_ports {}
+foreach {group patterns checks} $port_groups {
+  set ports [get_ports $patterns]
+  set inputs {}
+  set outputs {}
+  foreach port $ports {
+    lappend grouped [get_full_name $port]
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set row [list $group [llength $ports]]
+  foreach {check delay} {setup max hold min} {
+    if {$check ni $checks} {
+      lappend row - -
+      continue
+    }
+    set count 0
+    set worst ""
+    foreach {side objects} [list -from $inputs -to $outputs] {
+      if {![llength $objects]} continue
+      foreach path [find_timing_paths $side $objects -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+        incr count
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack [path_line $path]]
+        }
+      }
+    }
+    if {$worst eq ""} {
+      lappend failures "port group $group: no $check paths"
+      lappend row 0 none
+      continue
+    }
+    set slack [lindex $worst 0]
+    lappend row $count [format %.1f $slack]
+    dict set port_worst $group $check $worst
+    if {$slack < 0.0} {
+      lappend failures "port group $group: $check slack [format %.1f $slack] ps"
+    }
+
+    set unconstrained {}
+    foreach port $ports {
+      set port_slack [get_property $port slack_$delay]
+      if {![string match -nocase *inf* $port_slack] && abs($port_slack) < 1e20} continue
+      if {[carries_signal $port]} {
+        lappend unconstrained [get_full_name $port]
+      } else {
+        dict set idle_ports [get_full_name $port] 1
+      }
+    }
+    if {[llength $unconstrained]} {
+      lappend failures "port group $group: [llength $unconstrained] ports without a $check check, first [lindex $unconstrained 0]"
+    }
+  }
+  lappend port_rows $row
+}
+
+if {[llength $port_groups]} {
+  set strays {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ni $grouped && $name ni $still_ports} {
+      lappend strays $name
+    }
+  }
+  if {[llength $strays]} {
+    lappend failures "[llength $strays] ports in no group, first [lindex $strays 0]"
+  }
+}
+
+# CHAIN LINKS
+# A link runs from scan_in or a scan flop's QN to the next SI or to scan_out, through buffers
+# and inverters only. Each is judged by its worst path, which must start at the link's own
+# source, so that every source and every end belongs to exactly one link. Path points are not
+# read here, because their objects go stale after a few thousand paths.
+proc link_kind {start end} {
+  set from [partition $start]
+  set to [partition $end]
+  if {$from eq "top" && [string match u_lane* $to]} {
+    return [expr {[string match scan_in* $start] ? "scan_in to lane" : "top to lane"}]
+  }
+  if {[string match u_lane* $from] && $to eq "top"} {
+    return [expr {[string match scan_out* $end] ? "lane to scan_out" : "lane to top"}]
+  }
+  if {$from ne $to} {
+    return "lane to lane"
+  }
+  if {[string match scan_in* $start]} {
+    return "scan_in to top"
+  }
+  if {[string match scan_out* $end]} {
+    return "top to scan_out"
+  }
+  return [expr {$from eq "top" ? "inside the top" : "inside a lane"}]
+}
+
+set link_kinds {}
+set link_counts {}
+set link_failing {}
+set link_sources {}
+if {$::env(MODE) eq "shift"} {
+  set chain_inputs [lmap port [get_ports scan_in*] {get_full_name $port}]
+  set chain_outputs [get_ports scan_out*]
+  set link_ends [concat [get_pins [lmap flop $scan_flops {string cat [get_full_name $flop] /SI}]] $chain_outputs]
+
+  # Each end is traced back through the netlist to its source, a scan flop or a scan_in port.
+  # The trace stops at a lane's edge, and goes on from the lane pin whose net it reached. A link
+  # that passes any other cell than a buffer or an inverter is no plain link.
+  set link_source {}
+  set tangled {}
+  foreach end $link_ends {
+    set end_name [get_full_name $end]
+    set own [expr {[string match scan_out* $end_name] ? "" : [get_full_name [get_cells -of_objects $end]]}]
+    set found {}
+    set gates {}
+    set crossed {}
+    set pending [list $end]
+    while {[llength $pending]} {
+      set pending [lassign $pending here]
+      foreach pin [get_fanin -to $here -trace_arcs all] {
+        set name [get_full_name $pin]
+        if {$name eq $end_name || [dict exists $lane_edges $name]} continue
+        if {[string first / $name] < 0} {
+          dict set found $name 1
+          continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [dict exists $lane_edges [get_full_name $net]]} {
+          set edge [dict get $lane_edges [get_full_name $net]]
+          if {![dict exists $crossed $edge]} {
+            dict set crossed $edge 1
+            lappend pending [get_pins $edge]
+          }
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[string match SDFH* $master]} {
+          if {[get_full_name $cell] ne $own} {
+            dict set found [get_full_name $cell] 1
+          }
+        } elseif {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+          dict set gates [get_full_name $cell] $master
+        }
+      }
+    }
+    dict for {cell master} $gates {
+      lappend tangled "$end_name passes $master $cell"
+    }
+    if {[dict size $found] != 1} {
+      lappend tangled "$end_name has [dict size $found] sources"
+    }
+    dict set link_source $end_name [lindex [dict keys $found] 0]
+  }
+  if {[llength $tangled]} {
+    lappend failures "[llength $tangled] chain links are not plain links, first [lindex $tangled 0]"
+  }
+
+  foreach {check delay} {setup max hold min} {
+    set ended {}
+    set sources {}
+    set strange {}
+    foreach path [find_timing_paths -to $link_ends -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+      set start_pin [get_property $path startpoint]
+      set end_pin [get_property $path endpoint]
+      set start [get_full_name $start_pin]
+      set end [get_full_name $end_pin]
+      dict set ended $end 1
+
+      if {$start in $chain_inputs} {
+        set source $start
+      } elseif {[string first / $start] < 0} {
+        lappend strange "$start -> $end starts at a port outside the chains"
+        continue
+      } else {
+        set source [get_full_name [get_cells -of_objects $start_pin]]
+      }
+      if {[dict exists $sources $source]} {
+        lappend strange "$source starts two links, to [dict get $sources $source] and $end"
+      }
+      if {[dict exists $link_source $end] && [dict get $link_source $end] ne $source} {
+        lappend strange "$start -> $end, whose link starts at [dict get $link_source $end]"
+      }
+      set target [expr {[string match scan_out* $end] ? $end : [get_full_name [get_cells -of_objects $end_pin]]}]
+      dict set sources $source $target
+
+      foreach clock_side {startpoint_clock endpoint_clock} {
+        set clock [get_property $path $clock_side]
+        if {$clock eq "" || [get_full_name $clock] ne "scan_clk"} {
+          lappend strange "$start -> $end is timed on [expr {$clock eq "" ? "no clock" : [get_full_name $clock]}]"
+        }
+      }
+
+      set kind [link_kind $start $end]
+      set slack [get_property $path slack]
+      if {![dict exists $link_kinds $kind $check] || $slack < [lindex [dict get $link_kinds $kind $check] 0]} {
+        dict set link_kinds $kind $check [list $slack "$start -> $end"]
+      }
+      dict incr link_counts "$kind $check"
+      if {$slack < 0.0} {
+        dict incr link_failing "$kind $check"
+      }
+    }
+
+    set untimed {}
+    foreach end $link_ends {
+      if {![dict exists $ended [get_full_name $end]]} {
+        lappend untimed [get_full_name $end]
+      }
+    }
+    if {[llength $untimed]} {
+      lappend failures "[llength $untimed] chain links without a $check check, first into [lindex $untimed 0]"
+    }
+    if {[llength $strange]} {
+      lappend failures "[llength $strange] chain links not judged as links for $check, first [lindex $strange 0]"
+    }
+    dict set link_sources $check $sources
+  }
+
+  dict for {key count} $link_failing {
+    set check [lindex $key end]
+    set kind [lrange $key 0 end-1]
+    set slack [lindex [dict get $link_kinds $kind $check] 0]
+    lappend failures "chain links $kind: $check slack [format %.1f $slack] ps, $count links"
+  }
+
+  # Each chain is followed from its scan_in, and must reach its own scan_out after taking every
+  # scan flop once over all chains.
+  set sources [dict get $link_sources setup]
+  set visited 0
+  set lane_chains {}
+  foreach scan_in $chain_inputs {
+    regexp {\[(\d+)\]} $scan_in -> index
+    set here $scan_in
+    set length 0
+    while {[dict exists $sources $here] && $length <= [llength $scan_flops]} {
+      set here [dict get $sources $here]
+      if {[string match scan_out* $here]} break
+      incr length
+      if {[regexp {^(u_lane\d+)/} $here -> lane] && $length == 1} {
+        dict incr lane_chains $lane
+      }
+    }
+    incr visited $length
+    if {$here ne "scan_out\[$index\]"} {
+      lappend failures "chain from $scan_in ends at $here after $length flops"
+    }
+  }
+  if {$visited != [llength $scan_flops]} {
+    lappend failures "chains from scan_in take $visited of [llength $scan_flops] scan flops"
+  }
+}
+
 # REPORT
 set report [open $::env(REPORT) w]
 puts $report "pcs_top flat $::env(MODE) $::env(CORNER_NAME)"
 puts $report "lanes [llength $lanes], instances [llength [get_cells -hierarchical *]], loaded nets without parasitics [llength $bare]"
 puts $report ""
+puts $report "All paths"
 puts $report [format "%-8s %10s %8s" check worst_ps failing]
 foreach {check delay} {setup max hold min} {
   set worst [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
@@ -222,9 +554,9 @@ foreach {check delay} {setup max hold min} {
     lappend failures "$check slack [format %.1f $slack] ps, [llength $failing] endpoints"
   }
   set ranked [lmap path [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint_path_count 1] {
-    list [get_property $path slack] $path
+    list [get_property $path slack] [crossing $path] [path_line $path]
   }]
-  dict set worst_paths $check [lmap entry [lrange [lsort -real -index 0 $ranked] 0 9] {lindex $entry 1}]
+  dict set worst_paths $check [lrange [lsort -real -index 0 $ranked] 0 9]
 }
 
 foreach check {setup hold} {
@@ -232,9 +564,66 @@ foreach check {setup hold} {
   puts $report ""
   puts $report "Worst $check paths"
   puts $report [format "%8s  %-24s %s" slack_ps partitions "startpoint -> endpoint"]
-  foreach path [dict get $worst_paths $check] {
-    puts $report [format "%8.1f  %-24s %s -> %s" [get_property $path slack] [crossing $path] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  foreach entry [dict get $worst_paths $check] {
+    puts $report [format "%8.1f  %-24s %s" {*}$entry]
+  }
+}
+
+if {[llength $port_rows]} {
+  puts $report ""
+  puts $report "Port paths"
+  puts $report [format "%-12s %6s %12s %9s %11s %8s" group ports setup_paths setup_ps hold_paths hold_ps]
+  foreach row $port_rows {
+    puts $report [format "%-12s %6s %12s %9s %11s %8s" {*}$row]
+  }
+  set idle [lsort -dictionary [dict keys $idle_ports]]
+  puts $report "Ports without a signal: [llength $idle][expr {[llength $idle] ? ", [join $idle {, }]" : ""}]"
+  puts $report ""
+  puts $report "Worst port paths"
+  puts $report [format "%-12s %-6s %8s  %s" group check slack_ps "startpoint -> endpoint"]
+  dict for {group checks} $port_worst {
+    dict for {check entry} $checks {
+      puts $report [format "%-12s %-6s %8.1f  %s" $group $check {*}$entry]
+    }
+  }
+}
+
+if {[dict size $link_kinds]} {
+  puts $report ""
+  puts $report "Chain links"
+  puts $report [format "%-18s %8s %9s %8s" links count setup_ps hold_ps]
+  set kinds {}
+  foreach kind {"scan_in to lane" "inside a lane" "lane to scan_out" "scan_in to top" "inside the top" "top to scan_out"} {
+    if {[dict exists $link_kinds $kind]} {
+      lappend kinds $kind
+    }
+  }
+  foreach kind [dict keys $link_kinds] {
+    if {$kind ni $kinds} {
+      lappend kinds $kind
+    }
+  }
+  set total 0
+  foreach kind $kinds {
+    set count [expr {[dict exists $link_counts "$kind setup"] ? [dict get $link_counts "$kind setup"] : 0}]
+    incr total $count
+    set slacks [lmap check {setup hold} {
+      expr {[dict exists $link_kinds $kind $check] ? [format %.1f [lindex [dict get $link_kinds $kind $check] 0]] : "none"}
+    }]
+    puts $report [format "%-18s %8d %9s %8s" $kind $count {*}$slacks]
+  }
+  puts $report [format "%-18s %8d" all $total]
+  set through [lmap lane $lanes {expr {[dict exists $lane_chains $lane] ? [dict get $lane_chains $lane] : 0}}]
+  puts $report "Chains: [llength $chain_inputs], of which through each lane: [join $through { }]"
+  puts $report ""
+  puts $report "Worst chain links"
+  puts $report [format "%-18s %-6s %8s  %s" links check slack_ps "startpoint -> endpoint"]
+  foreach kind $kinds {
+    foreach check {setup hold} {
+      if {![dict exists $link_kinds $kind $check]} continue
+      lassign [dict get $link_kinds $kind $check] slack line
+      puts $report [format "%-18s %-6s %8.1f  %s" $kind $check $slack $line]
+    }
   }
 }
 
