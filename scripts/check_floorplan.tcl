@@ -43,6 +43,11 @@ foreach library $::env(LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(ODB)
+
+# A bad input from tests/cases edits the database before it is checked.
+if {[info exists ::env(LAYOUT_CASE)] && $::env(LAYOUT_CASE) ne ""} {
+  source $::env(LAYOUT_CASE)
+}
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
@@ -76,8 +81,13 @@ if {$stage eq "floorplan" && abs($utilization - $target_utilization) > 1.5} {
 }
 
 # PINS
-# Each port's edge follows from its name. Signal pins stay at or below the top signal layer
-# and supply pins lie on the supply layers.
+# Each port's edge and layer follow from its name. Signal pins lie on M5, except the top's
+# pass-through pins on M4, and supply pins lie on the supply layers.
+proc expected_layer {level name} {
+  if {$level eq "pcs_top" && [regexp {^pt_(in|out)_} $name]} { return M4 }
+  return M5
+}
+
 proc expected_edge {level name} {
   if {$level eq "pcs_lane"} {
     if {[regexp {^(phy_|rx_clk$|rx_rst_n$|tx_clk$)} $name]} { return south }
@@ -106,6 +116,9 @@ set top_signal_index [lsearch $layer_order $top_signal_layer]
 set pin_positions {}
 foreach port [$block getBTerms] {
   set name [$port getName]
+  if {[$port getSigType] ni {POWER GROUND} && ![llength [$port getBPins]]} {
+    fail "pin $name has no shape"
+  }
   foreach pin [$port getBPins] {
     foreach box [$pin getBoxes] {
       set layer [[$box getTechLayer] getName]
@@ -114,6 +127,7 @@ foreach port [$block getBTerms] {
         continue
       }
       if {[lsearch $layer_order $layer] > $top_signal_index} { fail "pin $name on $layer" }
+      if {$layer ne [expected_layer $level $name]} { fail "pin $name on $layer, not [expected_layer $level $name]" }
       set edge [pin_edge $box $die]
       if {$edge ne [expected_edge $level $name]} { fail "pin $name on the $edge edge" }
       dict set pin_positions $name [expr {([$box xMin] + [$box xMax]) / 2}]

@@ -25,7 +25,9 @@ write_timing_model -library_name $::env(DESIGN)_$::env(CORNER_NAME) $::env(LIBER
 # SCAN ARCS
 # With the scan clock let through, every input also gets a check on scan_clk, which the top's
 # functional mode would see as a check on an unclocked pin. Only the chain ports keep their
-# scan_clk arcs, since the shift paths through the lane begin and end there.
+# scan_clk arcs, since the shift paths through the lane begin and end there. A shift mode view
+# (VIEW_MODE=shift) is timed on scan_clk alone and keeps every arc.
+set shift_view [expr {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"}]
 set channel [open $::env(LIBERTY)]
 set lines [split [read $channel] "\n"]
 close $channel
@@ -37,7 +39,7 @@ while {$index < [llength $lines]} {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
     set pin $name
   }
-  if {[regexp {^\s*timing\(\)\s*\{} $line] && ![string match scan_* $pin]} {
+  if {!$shift_view && [regexp {^\s*timing\(\)\s*\{} $line] && ![string match scan_* $pin]} {
     set group {}
     set depth 0
     while {1} {
