@@ -134,7 +134,11 @@
       "+test=resets +seed=5",
       "+test=link_start +seed=6",
       "+test=lanes +seed=7",
-      "+test=registers +seed=8"
+      "+test=registers +seed=8",
+      "+test=reset_start +seed=9 +verilator+rand+reset+2",
+      "+test=reset_start +seed=10 +start=alone +verilator+rand+reset+2",
+      "+test=sweep_tx +seed=11",
+      "+test=sweep_rx_cfg +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

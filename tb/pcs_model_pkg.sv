@@ -732,6 +732,7 @@ package pcs_model_pkg;
   // Per-lane skew in words and bit offset between a transmitter and the PHY ports.
   class lane_queue;
     bit [63:0] word[$];
+    int position[$];                   // place in the marker period, -1 for inserted skew
   endclass
 
   class line_channel;
@@ -739,6 +740,7 @@ package pcs_model_pkg;
     lane_queue pending[LANES];
     bit [63:0] previous[LANES];
     int offset[LANES];
+    int last_position[LANES];          // place of the word last handed to each lane's pins
 
     function new(line_transmitter source);
       this.source = source;
@@ -746,25 +748,33 @@ package pcs_model_pkg;
         pending[lane] = new();
         previous[lane] = '0;
         offset[lane] = 0;
+        last_position[lane] = -1;
       end
     endfunction
 
     function void generate_words(real now);
+      int position;
+      position = source.position;
       source.tick(now);
-      for (int lane = 0; lane < LANES; lane++)
+      for (int lane = 0; lane < LANES; lane++) begin
         pending[lane].word.push_back(source.words[lane]);
+        pending[lane].position.push_back(position);
+      end
     endfunction
 
     // A positive change delays the lane by that many words, a negative one advances it.
     function void add_skew(int lane, int words, real now);
       if (words > 0) begin
-        for (int k = 0; k < words; k++)
+        for (int k = 0; k < words; k++) begin
           pending[lane].word.push_front('0);
+          pending[lane].position.push_front(-1);
+        end
       end else begin
         for (int k = 0; k < -words; k++) begin
           if (pending[lane].word.size() == 0)
             generate_words(now);
           void'(pending[lane].word.pop_front());
+          void'(pending[lane].position.pop_front());
         end
       end
     endfunction
@@ -775,6 +785,7 @@ package pcs_model_pkg;
       if (pending[lane].word.size() == 0)
         generate_words(now);
       aligned = pending[lane].word.pop_front();
+      last_position[lane] = pending[lane].position.pop_front();
       joined = {aligned, previous[lane]};
       previous[lane] = aligned;
       return joined[64 - offset[lane] +: 64];

@@ -31,6 +31,7 @@ module pcs_tb;
 
   // SETTINGS
   string test;
+  string start_order;                // reset_start: resets "together" or one at a time, "alone"
   int seed = 0;
   real core_period = 0.0;
   real rx_period = 0.0;
@@ -48,10 +49,10 @@ module pcs_tb;
   logic tx_clk = 1'b0;
   logic scan_clk = 1'b0;
   wire [LANES-1:0] rx_clk;
-  logic core_rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
-  logic tx_rst_n = 1'b0;
-  logic [LANES-1:0] rx_rst_n = '0;
+  logic core_rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+  logic tx_rst_n = 1'b1;
+  logic [LANES-1:0] rx_rst_n = '1;
 
   // DUT PORTS
   wire [511:0] phy_rx_data;
@@ -153,6 +154,17 @@ module pcs_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.9411;
+    if (!$value$plusargs("start=%s", start_order))
+      start_order = "together";
+
+    // Every run but reset_start asserts all resets before the first clock edge. That run starts
+    // with every reset released, so the block begins from whatever state the simulator gave it.
+    if (test != "reset_start") begin
+      core_rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      tx_rst_n = 1'b0;
+      rx_rst_n = '0;
+    end
     rng = new(64'(seed) * 64'd1000003 + 64'(test.len()));
     rx_period = 1.2044;
     tx_period = 1.2047;
@@ -168,8 +180,12 @@ module pcs_tb;
         rx_period = NOMINAL_LINE_PERIOD * (1.0 + 200e-6);
         marker_period = 69;
       end
-      "resets", "link_start", "line_errors", "replay_window", "registers":
+      "resets", "link_start", "line_errors", "replay_window", "registers", "reset_start":
         marker_period = 69;
+      "sweep_tx", "sweep_rx_cfg": begin
+        marker_period = 69;
+        watchdog_ns = 120000.0;
+      end
       default: ;
     endcase
     void'($value$plusargs("marker_period=%d", marker_period));
@@ -305,6 +321,11 @@ module pcs_tb;
   longint unsigned core_cycle = 0;
   longint unsigned cfg_cycle = 0;
   bit checks_on = 0;                 // outputs are judged only after the first reset has acted
+  bit reset_rules_on = 0;            // port rules of a reset, judged from a random start on
+  bit random_start = 0;              // reset_start: some domain has not yet been reset
+  bit sink_on = 1;                   // rx_flit_ready may be raised
+  int unsigned single_flits = 0;     // flits to offer one at a time while dut_traffic is 0
+  int unsigned tx_taken_serial = 0;  // the last flit taken whole at tx_flit
   bit dut_traffic = 0;               // bench offers flits at tx_flit
   bit far_traffic = 0;               // far end has flits to send
   int unsigned gap_between_pm = 0;   // per-million chance of an idle cycle between flits
@@ -389,7 +410,7 @@ module pcs_tb;
 
     // RESET RULES AT THE PORTS
     // Cycles that break a rule are counted and reported once per reset, when it ends.
-    if (checks_on) begin
+    if (checks_on || reset_rules_on) begin
       if (!core_rst_n || !tx_rst_n) begin
         core_reset_active = 1'b1;
         if (tx_flit_ready !== 1'b0)
@@ -406,6 +427,8 @@ module pcs_tb;
         ready_in_reset = 0;
         valid_in_reset = 0;
       end
+    end
+    if (checks_on) begin
       if (core_rst_n && tx_rst_n && $isunknown(tx_flit_ready))
         fail("tx_flit_ready is unknown");
       if (core_rst_n && $isunknown(rx_flit_valid))
@@ -458,6 +481,7 @@ module pcs_tb;
         if (tx_reset_between)
           tx_board.lost[tx_board.lost.size() - 1] = 1'b1;
         tx_accept_time[serial_of(payload)] = $realtime;
+        tx_taken_serial = serial_of(payload);
         tx_accepted++;
         if (measure_intervals) begin
           if (tx_last_cycle != 0)
@@ -481,11 +505,13 @@ module pcs_tb;
     if ((!core_rst_n || !tx_rst_n) && tx_half_taken)
       tx_reset_between = 1'b1;
 
-    if (!tx_have_flit && dut_traffic) begin
+    if (!tx_have_flit && (dut_traffic || single_flits != 0)) begin
       tx_current = {random_half(), random_half()};
       tx_current[991:32] = rng.payload(8'hA5, tx_serial++);
       tx_have_flit = 1'b1;
       tx_half_taken = 1'b0;
+      if (single_flits != 0)
+        single_flits--;
     end
 
     if (tx_flit_valid && tx_flit_ready !== 1'b1) begin
@@ -549,7 +575,7 @@ module pcs_tb;
     rx_prev_stall = core_rst_n && rx_flit_valid === 1'b1 && !rx_flit_ready;
     rx_prev_value = {rx_flit_last, rx_flit_data};
     core_reset_seen = 1'b0;
-    rx_flit_ready <= !rx_ready_hold_low && !(ready_low_pm != 0 && rng.chance(ready_low_pm));
+    rx_flit_ready <= sink_on && !rx_ready_hold_low && !(ready_low_pm != 0 && rng.chance(ready_low_pm));
   end
 
   // FAR END TRAFFIC
@@ -566,6 +592,8 @@ module pcs_tb;
   // DUT TRANSMIT LINE
   int unsigned tx_up_cycles = 0;
   int unsigned tx_down_cycles = 0;
+  int unsigned cfg_down_cycles = 0;
+  bit cfg_zero_reported = 0;
   bit tx_unknown_reported = 0;
   bit tx_zero_reported = 0;
   bit [LANES-1:0] tx_marker_due = '0;
@@ -619,6 +647,7 @@ module pcs_tb;
   always @(posedge tx_clk) begin
     tx_up_cycles = (tx_rst_n && core_rst_n) ? tx_up_cycles + 1 : 0;
     tx_down_cycles = (tx_rst_n && core_rst_n) ? 0 : tx_down_cycles + 1;
+    cfg_down_cycles = cfg_rst_n ? 0 : cfg_down_cycles + 1;
     if (checks_on && tx_up_cycles > 16 && !tx_unknown_reported && $isunknown(phy_tx_data)) begin
       bit [LANES-1:0] unknown_lanes;
       for (int lane = 0; lane < LANES; lane++)
@@ -630,13 +659,25 @@ module pcs_tb;
     // TRANSMIT START
     // The line is zero once a core or tx reset has reached the tx domain, and the first
     // word after it on every lane is that lane's marker.
-    if (checks_on && tx_down_cycles > 16) begin
+    if ((checks_on || reset_rules_on) && tx_down_cycles > 16) begin
       if (phy_tx_data !== '0 && !tx_zero_reported) begin
         fail("phy_tx_data is not zero during a core or tx reset");
         tx_zero_reported = 1'b1;
       end
-      tx_marker_due = '1;
+      if (checks_on)
+        tx_marker_due = '1;
     end
+
+    // A cfg reset disables every lane, so the line is zero once it has reached the tx domain.
+    if ((checks_on || reset_rules_on) && cfg_down_cycles > 16 && phy_tx_data !== '0 && !cfg_zero_reported) begin
+      bit [LANES-1:0] sending;
+      for (int lane = 0; lane < LANES; lane++)
+        sending[lane] = phy_tx_data[64*lane +: 64] !== '0;
+      fail($sformatf("lanes 0x%02h send on phy_tx_data during a cfg reset", sending));
+      cfg_zero_reported = 1'b1;
+    end
+    if (cfg_rst_n)
+      cfg_zero_reported = 1'b0;
     if (tx_up_cycles == 1)
       tx_zero_reported = 1'b0;
     if (tx_up_cycles > 0)
@@ -827,6 +868,8 @@ module pcs_tb;
   longint unsigned aw_cycle = 0, w_cycle = 0, ar_cycle = 0;
   int unsigned rx_delivered_at_ar = 0;
   bit cfg_reset_active = 0;
+  bit cfg_reset_seen = 0;
+  bit axi_abandoned = 0;                 // the last transaction was cut off by a cfg reset
   int unsigned axi_ready_in_reset = 0;
   int axi_w_delay = 0;                   // cfg cycles from AW to W, negative for W first
   int unsigned aw_delay_left = 0;
@@ -839,7 +882,7 @@ module pcs_tb;
 
   always @(posedge cfg_clk iff !clocks_frozen) begin
     cfg_cycle++;
-    if (checks_on) begin
+    if (checks_on || reset_rules_on) begin
       if (!cfg_rst_n) begin
         cfg_reset_active = 1'b1;
         if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
@@ -852,6 +895,8 @@ module pcs_tb;
                          axi_ready_in_reset));
         axi_ready_in_reset = 0;
       end
+    end
+    if (checks_on) begin
       if (cfg_rst_n && $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
         fail("an AXI handshake output is unknown");
       if (cfg_rst_n && (s_axi_bresp !== 2'b00 || s_axi_rresp !== 2'b00))
@@ -871,6 +916,23 @@ module pcs_tb;
       b_stalled = 1'b0;
       r_stalled = 1'b0;
     end
+
+    // The master is reset with the block: a transaction under way when cfg_rst_n falls is
+    // abandoned, and no response may come for it afterwards.
+    if (!cfg_rst_n && !cfg_reset_seen && axi_busy) begin
+      s_axi_awvalid <= 1'b0;
+      s_axi_wvalid <= 1'b0;
+      s_axi_arvalid <= 1'b0;
+      aw_wait = 1'b0;
+      w_wait = 1'b0;
+      b_wait = 1'b0;
+      ar_wait = 1'b0;
+      r_wait = 1'b0;
+      aw_delay_left = 0;
+      w_delay_left = 0;
+      axi_abandoned = 1'b1;
+    end
+    cfg_reset_seen = !cfg_rst_n;
 
     aw_pending = aw_wait;
     w_pending = w_wait;
@@ -904,9 +966,9 @@ module pcs_tb;
         s_axi_arvalid <= 1'b0;
       end
     end
-    if (cfg_rst_n && s_axi_bvalid === 1'b1 && (!b_wait || aw_pending || w_pending))
+    if (!random_start && cfg_rst_n && s_axi_bvalid === 1'b1 && (!b_wait || aw_pending || w_pending))
       fail("AXI write response before both address and data were taken");
-    if (cfg_rst_n && s_axi_rvalid === 1'b1 && (!r_wait || ar_pending))
+    if (!random_start && cfg_rst_n && s_axi_rvalid === 1'b1 && (!r_wait || ar_pending))
       fail("AXI read data before the address was taken");
     if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
       if (s_axi_bresp !== 2'b00)
@@ -932,6 +994,7 @@ module pcs_tb;
       axi_request_t request;
       request = axi_queue.pop_front();
       axi_busy = 1'b1;
+      axi_abandoned = 1'b0;
       aw_wait = request.write;
       w_wait = request.write;
       b_wait = request.write;
@@ -1807,6 +1870,562 @@ module pcs_tb;
     wait_progress("all resets");
   endtask
 
+  // RESETS FROM A RANDOM START
+  // reset_start runs from a random state of the whole design (+verilator+rand+reset+2). The
+  // pass-through, which no reset touches, shows at time 0 whether the start was random.
+  task automatic assert_domain(int domain, bit [LANES-1:0] lanes);
+    case (domain)
+      0: core_rst_n = 1'b0;
+      1: cfg_rst_n = 1'b0;
+      2: tx_rst_n = 1'b0;
+      default: rx_rst_n = rx_rst_n & ~lanes;
+    endcase
+  endtask
+
+  task automatic release_domain(int domain, bit [LANES-1:0] lanes);
+    case (domain)
+      0: core_rst_n = 1'b1;
+      1: cfg_rst_n = 1'b1;
+      2: tx_rst_n = 1'b1;
+      default: rx_rst_n = rx_rst_n | lanes;
+    endcase
+  endtask
+
+  function automatic string domain_name(int domain, bit [LANES-1:0] lanes);
+    case (domain)
+      0: return "core";
+      1: return "cfg";
+      2: return "tx";
+      default: return $sformatf("rx 0x%02h", lanes);
+    endcase
+  endfunction
+
+  task automatic power_up_from_random();
+    int order [$];
+    random_start = 1'b1;
+    dut_line_clean = 1'b0;
+    sink_on = 1'b0;
+    #(0.3);
+    if ($isunknown(pt_out_data) || pt_out_data == '0)
+      fail("the pass-through holds zeros or unknown bits at time 0, so the block did not start from a random state");
+    wait_ns(20.0);
+    reset_rules_on = 1'b1;
+    if (start_order == "alone") begin
+      // core, cfg, tx and each rx reset alone, in an order drawn from the seed
+      for (int k = 0; k < 3 + LANES; k++)
+        order.insert(int'(rng.below(order.size() + 1)), k);
+      foreach (order[k]) begin
+        int domain;
+        bit [LANES-1:0] lanes;
+        domain = order[k] < 3 ? order[k] : 3;
+        lanes = order[k] < 3 ? '0 : LANES'(1) << (order[k] - 3);
+        step($sformatf("from a random start, the %s reset alone at the minimum length", domain_name(domain, lanes)));
+        assert_domain(domain, lanes);
+        #(RESET_MIN_NS);
+        release_domain(domain, lanes);
+        wait_ns(20.0);
+      end
+    end else if (start_order == "together") begin
+      step("from a random start, every reset together at the minimum length");
+      core_rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      tx_rst_n = 1'b0;
+      rx_rst_n = '0;
+      #(RESET_MIN_NS);
+      core_rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+      tx_rst_n = 1'b1;
+      rx_rst_n = '1;
+    end else
+      fail($sformatf("unknown start order %s", start_order));
+    random_start = 1'b0;
+    checks_on = 1'b1;
+
+    reg_expect(REG_ID, 32'h5043_5331, '1, "ID after a start from a random state");
+    reg_expect(REG_CTRL, 32'h0000_00FF, '1, "CTRL default after a start from a random state");
+    reg_expect(REG_MARKER_PERIOD, 32'd16385, '1, "MARKER_PERIOD default after a start from a random state");
+    reg_expect(REG_REPLAY_TIMEOUT, 32'd2048, '1, "REPLAY_TIMEOUT default after a start from a random state");
+    reg_expect(REG_NAK_TIMEOUT, 32'd1024, '1, "NAK_TIMEOUT default after a start from a random state");
+    if (start_order == "together") begin
+      // nothing can lock at the default marker period, so nothing has counted yet
+      reg_expect(REG_STATUS, 32'h0, '1, "STATUS after every reset together from a random start");
+      reg_expect(REG_LANE_ERRORS, 32'h0, '1, "LANE_ERRORS after every reset together from a random start");
+      reg_expect(REG_SEQUENCE, 32'h0, '1, "SEQUENCE after every reset together from a random start");
+      for (int k = 0; k < COUNTERS; k++)
+        reg_expect(REG_FLITS_SENT + 12'(4 * k), 32'h0, '1, {counter_name(k), " after every reset together from a random start"});
+    end else begin
+      // A domain that is still in its random state can raise sticky errors and counts in a
+      // domain already reset, so they are cleared once every domain has been reset.
+      reg_write(REG_CTRL, 32'h0000_02FF);
+      reg_write(REG_CTRL, 32'h0000_00FF);
+    end
+    program_lanes(8'hFF);
+    reg_write(REG_REPLAY_TIMEOUT, 32'd1000);
+    reg_write(REG_NAK_TIMEOUT, 32'd500);
+    sink_on = 1'b1;
+    wait_link("start-up from a random state");
+  endtask
+
+  // ACCESSES IN THE FIRST CYCLE AFTER A RESET
+  // Each reset below lasts the whole number of its own clock's cycles just above the minimum,
+  // from 0.2 ns after one edge to 0.2 ns after another, so that an access can be placed exactly
+  // in the first cycle after it.
+  task automatic offer_flit_now();
+    tx_current = {random_half(), random_half()};
+    tx_current[991:32] = rng.payload(8'hA5, tx_serial++);
+    tx_have_flit = 1'b1;
+    tx_half_taken = 1'b0;
+    tx_flit_data = tx_current[511:0];
+    tx_flit_last = 1'b0;
+    tx_flit_valid = 1'b1;
+  endtask
+
+  task automatic restore_registers();
+    program_lanes(8'hFF);
+    reg_write(REG_REPLAY_TIMEOUT, 32'd1000);
+    reg_write(REG_NAK_TIMEOUT, 32'd500);
+  endtask
+
+  task automatic first_cycle_cfg(bit write);
+    axi_request_t request;
+    int cycles;
+    int unsigned restarts;
+    cycles = int'($ceil(RESET_MIN_NS / (2.0 * core_period)));
+    restarts = dut_restarts_seen;
+    if (write)
+      step("cfg reset alone, a write offered in the first cycle after it");
+    else
+      step("cfg reset alone, a read offered in the first cycle after it");
+    @(posedge cfg_clk);
+    #(0.2);
+    cfg_rst_n = 1'b0;
+    repeat (cycles - 1) @(posedge cfg_clk);
+    // queued here, the access is started at the last edge of the reset and first seen after it
+    #(0.2);
+    if (write)
+      request = '{write: 1'b1, read: 1'b0, write_address: REG_NAK_TIMEOUT, write_data: 32'h0000_0777,
+                  strobe: 4'hF, read_address: 12'h0};
+    else
+      request = '{write: 1'b0, read: 1'b1, write_address: 12'h0, write_data: 32'h0, strobe: 4'h0,
+                  read_address: REG_MARKER_PERIOD};
+    axi_queue.push_back(request);
+    axi_issued++;
+    @(posedge cfg_clk);
+    #(0.2);
+    cfg_rst_n = 1'b1;
+    @(posedge cfg_clk);
+    if ((write && s_axi_awvalid !== 1'b1) || (!write && s_axi_arvalid !== 1'b1))
+      fail("bench: the access was not offered in the first cycle after the cfg reset");
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+      fail("an AXI channel was ready in the first cfg_clk cycle after a cfg reset");
+    while (axi_completed < axi_issued)
+      @(posedge cfg_clk);
+    if (axi_abandoned)
+      fail("an access offered after a cfg reset was abandoned");
+    if (write)
+      reg_expect(REG_NAK_TIMEOUT, 32'h0000_0777, '1, "NAK_TIMEOUT written in the first cycle after a cfg reset");
+    else if (axi_read_data != 32'd16385)
+      fail($sformatf("MARKER_PERIOD read in the first cycle after a cfg reset returned %0d, default 16385", axi_read_data));
+    reg_expect(REG_CTRL, 32'h0000_00FF, '1, "CTRL after a cfg reset");
+    restore_registers();
+    wait_progress("access after a cfg reset");
+    if (dut_restarts_seen != restarts)
+      fail("a cfg reset alone restarted the link");
+  endtask
+
+  task automatic first_cycle_core_or_tx(bit core_domain);
+    int cycles;
+    int unsigned accepted;
+    int unsigned restarts;
+    bit [31:0] value;
+    string name;
+    name = core_domain ? "core" : "tx";
+    cycles = int'($ceil(RESET_MIN_NS / core_period));
+    restarts = dut_restarts_seen;
+    step($sformatf("%s reset alone, a flit offered at tx_flit in the first cycle after it", name));
+    dut_traffic = 1'b0;
+    while (tx_have_flit)
+      @(posedge core_clk);
+    @(posedge core_clk);
+    #(0.2);
+    if (core_domain) begin
+      dut_running = 1'b0;
+      core_rst_n = 1'b0;
+    end else begin
+      tx_restart_expected = 1'b1;
+      tx_restart_seen = 1'b0;
+      tx_rst_n = 1'b0;
+    end
+    repeat (cycles) @(posedge core_clk);
+    #(0.2);
+    if (core_domain) begin
+      core_rst_n = 1'b1;
+      tx_board.lose_all();
+    end else
+      tx_rst_n = 1'b1;
+    accepted = tx_accepted;
+    offer_flit_now();
+    if (core_domain) begin
+      axi_request_t request;
+      request = '{write: 1'b0, read: 1'b1, write_address: 12'h0, write_data: 32'h0, strobe: 4'h0,
+                  read_address: REG_FLITS_SENT};
+      axi_queue.push_back(request);
+      axi_issued++;
+    end
+    @(posedge core_clk);
+    if (tx_flit_ready !== 1'b0)
+      fail($sformatf("tx_flit_ready was high in the first core_clk cycle after a %s reset", name));
+    if (core_domain) begin
+      while (axi_completed < axi_issued)
+        @(posedge cfg_clk);
+      if (axi_read_data != 0)
+        fail($sformatf("FLITS_SENT read just after a core reset returned %0d", axi_read_data));
+      reg_expect(REG_SEQUENCE, 32'h0, '1, "SEQUENCE just after a core reset");
+      reg_expect(REG_STATUS, 32'h0, 32'h0000_0600, "LINK_STATE just after a core reset");
+      wait_link("flit offered after a core reset");
+    end else begin
+      wait_ns(300.0);
+      if (!tx_restart_seen)
+        fail("the line did not restart within 300 ns of a tx reset");
+      tx_restart_expected = 1'b0;
+    end
+    dut_traffic = 1'b1;
+    wait_progress($sformatf("flit offered after a %s reset", name));
+    if (tx_accepted == accepted)
+      fail($sformatf("the flit offered in the first cycle after a %s reset was never taken", name));
+    if (!core_domain && dut_restarts_seen != restarts)
+      fail("a tx reset alone restarted the link");
+  endtask
+
+  // The lane's next marker reaches its pins in the first rx_clk cycle after the reset.
+  task automatic first_cycle_rx(int lane);
+    bit [31:0] earlier [COUNTERS];
+    bit [31:0] later [COUNTERS];
+    int cycles;
+    cycles = int'($ceil(RESET_MIN_NS / rx_period));
+    step($sformatf("rx reset of lane %0d alone, its marker at the pins in the first cycle after it", lane));
+    read_counters(earlier);
+    // a little after the edge, so that the word handed to the pins at that edge is known
+    do begin
+      @(posedge rx_clk[lane]);
+      #(0.05);
+    end while (far_line.last_position[lane] != 0);
+    repeat (marker_period - cycles) @(posedge rx_clk[lane]);
+    #(0.05);
+    rx_rst_n[lane] = 1'b0;
+    repeat (cycles) @(posedge rx_clk[lane]);
+    #(0.05);
+    rx_rst_n[lane] = 1'b1;
+    if (far_line.last_position[lane] != 0)
+      fail("bench: the marker was not at the pins in the first cycle after the rx reset");
+    expect_relock(lane, $sformatf("rx reset of lane %0d before its marker", lane));
+    wait_progress($sformatf("rx reset of lane %0d before its marker", lane));
+    read_counters(later);
+    if (later[10] - earlier[10] != 1)
+      fail($sformatf("DESKEW_HUNTS rose by %0d after the rx reset of lane %0d, expected 1", later[10] - earlier[10], lane));
+    if (later[2] != earlier[2])
+      fail($sformatf("CRC_ERRORS rose by %0d after the rx reset of lane %0d", later[2] - earlier[2], lane));
+  endtask
+
+  // OVERLAPPING RESETS
+  // Two or more resets, each at least the minimum length, asserted and released in an order
+  // drawn from the seed.
+  task automatic pulse_domain(int domain, bit [LANES-1:0] lanes, real delay, real length);
+    #(delay);
+    assert_domain(domain, lanes);
+    #(length);
+    release_domain(domain, lanes);
+  endtask
+
+  task automatic overlapping_resets(bit [3:0] domains);
+    real delay [4];
+    real length [4];
+    bit [LANES-1:0] lanes;
+    string what;
+    int unsigned restarts;
+    lanes = LANES'(1) << rng.below(LANES);
+    if (rng.chance(500000))
+      lanes = '1;
+    what = "";
+    for (int domain = 0; domain < 4; domain++) begin
+      delay[domain] = real'(rng.below(300)) * 0.1;
+      length[domain] = RESET_MIN_NS + real'(rng.below(400)) * 0.1;
+      if (domains[domain])
+        what = {what, $sformatf(" %s (%0.1f to %0.1f ns)", domain_name(domain, lanes), delay[domain],
+                                delay[domain] + length[domain])};
+    end
+    step({"overlapping resets:", what});
+    restarts = dut_restarts_seen;
+    if (domains[0])
+      dut_running = 1'b0;
+    fork
+      if (domains[0]) pulse_domain(0, lanes, delay[0], length[0]);
+      if (domains[1]) pulse_domain(1, lanes, delay[1], length[1]);
+      if (domains[2]) pulse_domain(2, lanes, delay[2], length[2]);
+      if (domains[3]) pulse_domain(3, lanes, delay[3], length[3]);
+    join
+    if (domains[0])
+      tx_board.lose_all();
+    if (domains[1])
+      restore_registers();
+    if (domains[0])
+      wait_link("overlapping resets");
+    wait_progress("overlapping resets");
+    if (!domains[0] && dut_restarts_seen != restarts)
+      fail("overlapping resets without the core reset restarted the link");
+  endtask
+
+  task automatic test_reset_start();
+    set_line_strict(1'b0);
+    dut_line_clean = 1'b0;
+    dut_traffic = 1'b1;
+    far_traffic = 1'b1;
+    gap_between_pm = 50000;
+    ready_low_pm = 100000;
+    wait_ns(400.0);
+    first_cycle_cfg(1'b1);
+    first_cycle_cfg(1'b0);
+    first_cycle_core_or_tx(1'b1);
+    first_cycle_core_or_tx(1'b0);
+    first_cycle_rx(int'(rng.below(LANES)));
+    overlapping_resets(4'b0101);
+    overlapping_resets(4'b0011);
+    overlapping_resets(4'b1010);
+    overlapping_resets(4'b1100);
+    overlapping_resets(4'b1001);
+    overlapping_resets(4'b1111);
+  endtask
+
+  // RESETS ACROSS TRANSFERS BETWEEN CLOCKS
+  // Each sweep steps the reset's assertion by one cycle per pass across one transfer, so that it
+  // meets the transfer in every stage of its crossing.
+
+  // core_clk to tx_clk: one flit alone at tx_flit, and a tx or core reset that falls a whole
+  // number of core cycles after the edge that took its second half. The sweep goes on until the
+  // flit had left on the line before the reset in three passes in a row.
+  task automatic sweep_flit_handoff(bit core_domain);
+    string name;
+    int left_before;
+    int passes;
+    name = core_domain ? "core" : "tx";
+    left_before = 0;
+    passes = 0;
+    step($sformatf("%s reset swept across the passage of one flit from tx_flit to the line", name));
+    for (int offset = 0; offset < 64 && left_before < 3; offset++) begin
+      int unsigned accepted;
+      int unsigned serial;
+      int unsigned restarts;
+      bit left;
+      dut_traffic = 1'b0;
+      while (tx_have_flit)
+        @(posedge core_clk);
+      wait_progress($sformatf("before the %s reset %0d cycles after a flit", name, offset));
+      core_cycles(8);
+      accepted = tx_accepted;
+      single_flits = 1;
+      do begin
+        @(posedge core_clk);
+        #(0.1);
+      end while (tx_accepted == accepted);
+      serial = tx_taken_serial;
+      if (offset != 0) begin
+        repeat (offset) @(posedge core_clk);
+        #(0.1);
+      end
+      left = !tx_accept_time.exists(serial);
+      restarts = dut_restarts_seen;
+      if (core_domain) begin
+        dut_running = 1'b0;
+        core_rst_n = 1'b0;
+      end else begin
+        tx_restart_expected = 1'b1;
+        tx_restart_seen = 1'b0;
+        tx_rst_n = 1'b0;
+      end
+      #(RESET_MIN_NS);
+      if (core_domain)
+        core_rst_n = 1'b1;
+      else
+        tx_rst_n = 1'b1;
+      dut_traffic = 1'b1;
+      if (core_domain) begin
+        tx_board.lose_all();
+        wait_link($sformatf("core reset %0d cycles after a flit", offset));
+      end else begin
+        wait_ns(300.0);
+        if (!tx_restart_seen)
+          fail($sformatf("the line did not restart within 300 ns of a tx reset %0d cycles after a flit", offset));
+        tx_restart_expected = 1'b0;
+        if (dut_restarts_seen != restarts)
+          fail($sformatf("a tx reset %0d cycles after a flit restarted the link", offset));
+      end
+      wait_progress($sformatf("%s reset %0d cycles after a flit", name, offset));
+      left_before = left ? left_before + 1 : 0;
+      passes++;
+    end
+    $display("%s reset swept over %0d core cycles after a flit was taken", name, passes);
+    if (left_before < 3)
+      fail($sformatf("the %s reset sweep ended before the flit had left on the line", name));
+  endtask
+
+  // rx_clk to core_clk: a reset that falls a whole number of rx_clk cycles after the edge that
+  // put the first word of a flit on one lane's pins.
+  task automatic sweep_lane_words(bit core_domain, int lane, int offsets);
+    string name;
+    name = core_domain ? "core" : "rx";
+    step($sformatf("%s reset swept across %0d rx_clk cycles from the first word of a flit on lane %0d", name,
+                   offsets, lane));
+    for (int offset = 0; offset < offsets; offset++) begin
+      bit [31:0] earlier [COUNTERS];
+      bit [31:0] later [COUNTERS];
+      bit [31:0] value;
+      int unsigned restarts;
+      string what;
+      what = $sformatf("%s reset %0d rx_clk cycles after a flit reached lane %0d", name, offset, lane);
+      restarts = dut_restarts_seen;
+      read_counters(earlier);
+      do begin
+        @(posedge rx_clk[lane]);
+        #(0.05);
+      end while (far_line.last_position[lane] != 1);
+      if (offset != 0) begin
+        repeat (offset) @(posedge rx_clk[lane]);
+        #(0.05);
+      end
+      if (core_domain) begin
+        dut_running = 1'b0;
+        core_rst_n = 1'b0;
+        #(RESET_MIN_NS);
+        core_rst_n = 1'b1;
+        tx_board.lose_all();
+        core_cycles(30);
+        reg_read(REG_STATUS, value);
+        if (value[7:0] != 8'hFF)
+          fail($sformatf("%s: LANE_LOCKED reads 0x%02h 30 core cycles after it", what, value[7:0]));
+        wait_link(what);
+        wait_progress(what);
+        read_counters(later);
+        if (later[10] != 0)
+          fail($sformatf("%s: DESKEW_HUNTS reads %0d", what, later[10]));
+        if (later[2] != 0)
+          fail($sformatf("%s: CRC_ERRORS reads %0d", what, later[2]));
+      end else begin
+        rx_rst_n[lane] = 1'b0;
+        #(RESET_MIN_NS);
+        rx_rst_n[lane] = 1'b1;
+        expect_relock(lane, what);
+        wait_progress(what);
+        read_counters(later);
+        if (later[10] - earlier[10] != 1)
+          fail($sformatf("%s: DESKEW_HUNTS rose by %0d, expected 1", what, later[10] - earlier[10]));
+        if (later[2] != earlier[2])
+          fail($sformatf("%s: CRC_ERRORS rose by %0d", what, later[2] - earlier[2]));
+        if (dut_restarts_seen != restarts)
+          fail($sformatf("%s: the link restarted", what));
+      end
+    end
+  endtask
+
+  // cfg_clk to core_clk: CTRL.LINK_RESTART is written as a level that holds the port in INIT.
+  // A core reset in any cycle of the write's crossing must leave the port held there, and a cfg
+  // reset in any cycle of the write must leave CTRL at its default.
+  task automatic sweep_restart_write(bit core_domain);
+    int offsets;
+    string name;
+    string clock;
+    offsets = core_domain ? 10 : 6;
+    name = core_domain ? "core" : "cfg";
+    clock = core_domain ? "core_clk" : "cfg_clk";
+    step($sformatf("%s reset swept across %0d %s cycles of a write of LINK_RESTART", name, offsets, clock));
+    for (int offset = 0; offset < offsets; offset++) begin
+      axi_request_t request;
+      int unsigned inits;
+      int unsigned restarts;
+      bit taken;
+      string what;
+      what = $sformatf("%s reset %0d cycles after a write of LINK_RESTART was offered", name, offset);
+      request = '{write: 1'b1, read: 1'b0, write_address: REG_CTRL, write_data: 32'h0000_01FF, strobe: 4'hF,
+                  read_address: 12'h0};
+      axi_queue.push_back(request);
+      axi_issued++;
+      if (core_domain) begin
+        do begin
+          @(posedge core_clk);
+          #(0.1);
+        end while (!s_axi_awvalid);
+        if (offset != 0) begin
+          repeat (offset) @(posedge core_clk);
+          #(0.1);
+        end
+        dut_running = 1'b0;
+        core_rst_n = 1'b0;
+        #(RESET_MIN_NS);
+        core_rst_n = 1'b1;
+        tx_board.lose_all();
+        while (axi_completed < axi_issued)
+          @(posedge cfg_clk);
+        if (axi_abandoned)
+          fail($sformatf("%s: the write was abandoned", what));
+        inits = dut_inits_seen;
+        wait_ns(600.0);
+        reg_expect(REG_CTRL, 32'h0000_01FF, '1, {what, ": CTRL"});
+        reg_expect(REG_STATUS, 32'h0, 32'h0000_0600, {what, ": LINK_STATE while LINK_RESTART is 1"});
+        if (dut_inits_seen == inits)
+          fail($sformatf("%s: the block sent no INIT flit while LINK_RESTART is 1", what));
+        reg_write(REG_CTRL, 32'h0000_00FF);
+      end else begin
+        do begin
+          @(posedge cfg_clk);
+          #(0.2);
+        end while (!s_axi_awvalid);
+        if (offset != 0) begin
+          repeat (offset) @(posedge cfg_clk);
+          #(0.2);
+        end
+        // Once taken, the write holds the port in INIT until the reset clears CTRL, and that
+        // restart discards flits that the disabled lanes never put on the line.
+        taken = !aw_wait && !w_wait;
+        restarts = dut_restarts_seen;
+        cfg_rst_n = 1'b0;
+        #(RESET_MIN_NS);
+        cfg_rst_n = 1'b1;
+        if (taken)
+          tx_board.lose_all();
+        while (axi_completed < axi_issued)
+          @(posedge cfg_clk);
+        reg_expect(REG_CTRL, 32'h0000_00FF, '1, {what, ": CTRL"});
+        reg_expect(REG_MARKER_PERIOD, 32'd16385, '1, {what, ": MARKER_PERIOD"});
+        restore_registers();
+      end
+      wait_link(what);
+      wait_progress(what);
+      if (!core_domain && !taken && dut_restarts_seen != restarts)
+        fail($sformatf("%s: the link restarted although the write was never taken", what));
+    end
+  endtask
+
+  task automatic test_sweep_tx();
+    set_line_strict(1'b0);
+    dut_line_clean = 1'b0;
+    far_traffic = 1'b1;
+    sweep_flit_handoff(1'b0);
+    sweep_flit_handoff(1'b1);
+    dut_traffic = 1'b1;
+    wait_ns(300.0);
+  endtask
+
+  task automatic test_sweep_rx_cfg();
+    set_line_strict(1'b0);
+    dut_line_clean = 1'b0;
+    dut_traffic = 1'b1;
+    far_traffic = 1'b1;
+    wait_ns(300.0);
+    sweep_lane_words(1'b0, 5, 20);
+    sweep_lane_words(1'b1, 0, 16);
+    sweep_restart_write(1'b1);
+    sweep_restart_write(1'b0);
+  endtask
+
   // LINK EPOCH CASES
   // The far end is held on a filler flit while crafted flits with chosen EPOCH and ECHO go out.
   task automatic quiet_link();
@@ -2619,7 +3238,10 @@ module pcs_tb;
 
   initial begin
     wait (settings_ready);
-    start_up();
+    if (test == "reset_start")
+      power_up_from_random();
+    else
+      start_up();
     $display("link up at %0.1f ns", $realtime);
     set_line_strict(1'b1);
     case (test)
@@ -2631,6 +3253,9 @@ module pcs_tb;
       "link_start": test_link_start();
       "lanes": test_lanes();
       "registers": test_registers();
+      "reset_start": test_reset_start();
+      "sweep_tx": test_sweep_tx();
+      "sweep_rx_cfg": test_sweep_rx_cfg();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
