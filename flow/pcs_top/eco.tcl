@@ -117,12 +117,13 @@ source [file join [file dirname [info script]] eco_enable.tcl]
 # SCAN ENABLE TREE
 # Every mode holds scan_en at a constant, so no repair of the flow ever sized its tree, and its
 # slew reached 0.5 ns at the scan flops. The constant is lifted for one repair of slew and
-# capacitance and then set again.
+# capacitance and then set again. The repair keeps 20% in hand, because sign-off's own
+# extraction read one repaired scan_en net at 0.365 ns against the 0.32 ns limit (R27).
 set_mode shift
 unset_case_analysis [get_ports scan_en]
 set_mode func
 unset_case_analysis [get_ports scan_en]
-repair_design -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports scan_en]
 set_mode shift
 set_case_analysis 1 [get_ports scan_en]
