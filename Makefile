@@ -347,7 +347,7 @@ $(TOP_GDS): $(ECO_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds flow/scripts/
 # the top, and the project's own scripts on the routed design. Every step runs even after an
 # earlier one failed, the failures are listed at the end, and then the target fails.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
-SIGNOFF_STEPS := signoff-lane signoff-top scan-shift-final four-state block-checks shares ir-share handoff
+SIGNOFF_STEPS := signoff-lane signoff-top scan-shift-final four-state block-checks shares ir-share handoff handoff-check
 
 .PHONY: signoff views $(SIGNOFF_STEPS)
 signoff: views
