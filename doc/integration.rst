@@ -18,23 +18,138 @@ Placement and pins
   0.192 um above the height of the lane row, so that the bus crosses the strip above the lanes. The bus belongs to the neighbouring port group and passes through two
   registers without reset.
 
-Clocks and resets
------------------
+Clocks
+------
 
-* ``cfg_clk`` must be ``core_clk`` divided by two, with rising edges aligned. The two are timed
-  together and no synchronizer lies between them.
+* ``cfg_clk`` must be ``core_clk`` divided by two, with rising edges aligned at the block's pins.
+  The two are related clocks: they are timed together and no synchronizer lies between them.
 * ``rx_clk[i]`` and ``tx_clk`` are asynchronous to each other and to ``core_clk``.
-* Every reset is active low and may be asserted asynchronously. Each must be held for at least
-  50 ns.
-* ``scan_mode`` and ``scan_en`` must be 0 in functional operation.
+* ``scan_clk`` runs at up to 200 MHz in shift mode only and is stopped (held at 0) in functional
+  operation.
+
+Each clock's tree inside the block starts at its pin. The chip's tree must deliver each clock to
+the pin early by the block's own latency below, so that the port budgets, which count from the
+mean arrival at the port registers, line up with the chip's registers. Figures are from the
+routed block, flat, with each lane's routed netlist and parasitics (``make block-checks``).
+
+.. list-table:: Clock latency inside the block (ps, from the block pin, R27 layout)
+   :header-rows: 1
+
+   * - Clock
+     - Mean at SS
+     - Latest at SS
+     - Mean at FF
+     - Latest at FF
+     - Limit on the latest
+   * - ``rx_clk[i]``
+     - 243
+     - 269
+     - 137
+     - 152
+     - 350
+   * - ``tx_clk``
+     - 388
+     - 447
+     - 238
+     - 285
+     - 600
+   * - ``core_clk``
+     - 487
+     - 546
+     - 285
+     - 323
+     - 600
+   * - ``cfg_clk``
+     - 318
+     - 342
+     - 186
+     - 200
+     -
+
+Skew over the whole block is 38 ps on ``core_clk`` at SS (100 ps allowed across partitions), and
+the port registers of each clock lie within 20 ps of their mean. ``scan_clk`` reaches the top's
+flops through the top's clock muxes and the lanes' flops through a tree of its own that is
+balanced on the lanes' insertion delay.
+
+Resets
+------
+
+The four reset domains are ``core_rst_n``, ``cfg_rst_n``, ``tx_rst_n`` and ``rx_rst_n[7:0]``,
+each active low. A reset may be asserted asynchronously, alone or together with others, in any
+order, and must be held for at least 50 ns (four periods of the slowest clock that it reaches,
+plus the far side of each FIFO). A typical start-up is:
+
+#. Hold every reset low with all clocks running for at least 50 ns.
+#. Release ``cfg_rst_n`` and program the registers (the lane enables, MARKER_PERIOD and the
+   timeouts) while the others are held.
+#. Release ``tx_rst_n``, ``rx_rst_n[7:0]`` and ``core_rst_n``. The port starts the link from
+   INIT on its own.
+
+What one domain's reset alone does at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - At the ports
+   * - ``core_rst_n``
+     - ``tx_flit_ready`` and ``rx_flit_valid`` are low. ``phy_tx_data`` is zero from 16
+       ``tx_clk`` cycles in, so the far end loses lock, and the link starts from INIT after
+       release. The AXI4-Lite port and the pass-through carry on.
+   * - ``cfg_rst_n``
+     - The AXI channels are neither ready nor valid, and the registers return to their defaults.
+       The lanes see themselves disabled, so the link goes down and comes back, and lost data
+       flits are replayed. The pass-through carries on.
+   * - ``tx_rst_n``
+     - ``tx_flit_ready`` is low and ``phy_tx_data`` is zero. After release each lane sends its
+       marker first, the far end relocks and the lost flits are replayed.
+   * - ``rx_rst_n[i]``
+     - Lane i hunts again and the flit in progress is discarded. After it relocks, the lost flits
+       are replayed. Other lanes and ports are not affected beyond the retry.
+
+The pass-through (``pt_in`` to ``pt_out``) has no reset at all. It delays its bus by exactly two
+``core_clk`` cycles in every cycle, also during every reset. The specification, section Resets,
+gives the full effect inside the block.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Chains
+     - 52: 5 in each lane (``scan_in[0:39]``, ``scan_out[0:39]``, lane i on ports 5i to 5i+4)
+       and 12 at the top (``scan_in[40:51]``, ``scan_out[40:51]``)
+   * - Chain lengths
+     - 909 to 910 flops in a lane, 997 to 998 at the top
+   * - Shift clock
+     - ``scan_clk``, 200 MHz at most, with the tester's inputs and outputs at 0 to 1 ns of its
+       mean arrival at the chain ends
+   * - Shift mode
+     - ``scan_mode`` = 1 and ``scan_en`` = 1; ``scan_mode`` puts ``scan_clk`` on every
+       functional clock through each level's clock muxes
+   * - Functional mode
+     - ``scan_mode`` = 0 and ``scan_en`` = 0, ``scan_clk`` = 0
+
+The chains invert (the scan flops have only QN). ``make scan-shift`` flushes every chain through
+the routed netlists and lists each chain's length and inversion. Capture mode, the reset
+synchronizers (which stay off the chains) and test patterns are not part of this delivery.
 
 Power
 -----
 
-The IR limit is shared as 0.5% inside each lane and 2.5% at the top. The top's grid was
-designed for bumps at a 50 um pitch with 16 um pads, with supply entering along the M9 straps
-under each pad. That pitch and pad size are an assumption of this block: a coarser bump map needs
-the drop to be checked again. Each SRAM is counted at 6 mW.
+The static IR limit of 3% per rail is shared as 0.5% inside each lane and 2.5% at the top, since
+the drops add. The routed block reads 0.29% in the lane and 1.67% at the top (the worse
+rail), so 1.96% together. The sign-off's power on the workload run is 5.39 mW for a lane
+and 163.7 mW for the whole block, of which 115.4 mW is in the eight lanes and the eight SRAMs.
+Each SRAM is budgeted at 6 mW for IR drop. The SRAM's figures come from its typical-only model and
+are estimates.
+
+The top's grid was designed for bumps at a 50 um pitch with 16 um pads, with supply entering
+along the M9 straps under each pad. That pitch and pad size are an assumption of this block: a
+coarser bump map needs the drop to be checked again.
 
 The M9 straps run north to south, 2 um wide, one of each rail every 10 um, with VSS from
 x = 9.32 um and VDD from x = 14.32 um (from the die's south-west corner). The bump map that the
@@ -63,15 +178,56 @@ feeds them at points every 2 um over the pad's 16 um (``signoff/pcs_top_bumps.to
 Deliverables
 ------------
 
-GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and SDC of both levels, the pin orders and
-the Gray pointer bus report are built by ``make`` into ``build/handoff``, with a SHA256SUMS file.
+``make`` builds the package into ``build/handoff`` with a SHA256SUMS file. Each level's folder
+holds its GDS, LEF, netlist, SPEF, pin order, timing views and constraints, and the Gray pointer
+bus report of the whole block stands beside the two folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Mode
+     - Corners
+     - Use
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - func
+     - SS, TT, FF
+     - functional timing of the level as a block
+   * - ``NAME_shift_slow.lib`` and the same for TT and FF
+     - shift
+     - SS, TT, FF
+     - scan shift timing, with every ``scan_clk`` arc
+   * - ``constraints/NAME_MODE_CORNER.sdc``
+     - func, shift
+     - SS, TT, FF
+     - the level's own constraints as numbers, for the corner's Liberty
 
 * The top's GDS holds the lane's own GDS in each of the eight lane instances.
 * Each Liberty view was written from the routed layout and its extracted parasitics, one corner
-  in a session of its own, from constraints without the ports' driving cell. The top's views time
-  the functional mode only.
-* The constraints source the sign-off command's helper for port budgets (``sdc.tcl`` of the
-  ``signoff`` installation), which is not part of the package.
+  in a session of its own, from constraints without the ports' driving cell.
+* The constraints were written by the timer from the routed database with the project's
+  constraints applied and the clocks propagated, so every port delay already holds the clock's
+  arrival at the port registers. They need no other file, and each corner has its own.
+* ``make handoff-check`` reads the package alone in OpenSTA and compares worst setup and hold with
+  the sign-off's, within 1% of the mode's shortest period. The package's SPEF is the router's
+  extraction, which reads the top's worst setup path a few picoseconds worse than the sign-off's
+  own extraction. The open timer passes no clock through the kit's clock gates when their test
+  enable is held at 1, as in shift mode, so the check reads a run-time copy of the gates' Liberty
+  without the conditions on their arcs. A chip team that times shift mode in that timer needs the
+  same edit. The record is in the run notes on the hand-off package.
+* In shift mode at the top, the lanes' functional clock pins are held at 0, so the paths that
+  end inside a lane are timed by the lane's own shift sign-off and not at the top.
 * The SRAM has a typical view only, so every figure through it is an estimate.
 * The pin order lists each signal pin with its edge, layer and position, in order along each
-  edge.
+  edge, and the CI floorplan check holds every pin to its edge and layer.
+
+Estimated or not checked
+------------------------
+
+* Timing and power through the SRAMs rest on their typical-only model with doubled derates.
+* IR drop assumes the bump map above. Dynamic drop, electromigration and crosstalk are not
+  analysed.
+* Capture mode, test patterns and the reset synchronizers' own test are not part of this
+  delivery.
+* The link epoch has two bits: four link restarts in a row, each with every INIT lost, can make
+  a stale INIT_ACK look current (specification, section Link protocol).

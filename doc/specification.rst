@@ -650,17 +650,20 @@ The limits are 80 ps of skew per domain within a partition, 100 ps on ``core_clk
 partitions and the top, an insertion delay of at most 350 ps on ``rx_clk`` and 600 ps on
 ``tx_clk`` and ``core_clk`` from the block pin, and port registers within 30 ps of their mean
 arrival. The SRAM clock pins hang on the register tree, and the top's tree is balanced to the
-insertion delay in the lane views.
+insertion delay in the lane views. ``scan_clk`` has a tree of its own at the top, from the port
+to the lanes' ``scan_clk`` pins, balanced on the lanes' insertion delay, so that in shift mode
+the lanes' flops and the top's, which take ``scan_clk`` through the top's clock muxes, see it at
+about the same time.
 
 Power
 -----
 
 The static IR limit of 3% per rail is shared as 0.5% inside a lane and 2.5% at the top, since
 the drops add. In the lane the grid runs on M1 and M2 rails with M5 and M6 straps at a 5.4 um
-pitch, and the M6 straps are also its supply pins. At the top the rails and the M5 to M7 straps
-run at a 10.8 um pitch, the M7 straps land on the lanes' M6 pins, the SRAMs are joined from M4 to
-M5, and a mesh of 1.6 um straps on M8 and M9 at a 25 um pitch carries the supply across the
-block. Supply enters at source points along the M9 straps under each bump
+pitch, and the M6 straps are also its supply pins. At the top the M5 and M6 straps run at a
+5.4 um pitch and the M7 straps at 10.8 um, the M7 straps land on the lanes' M6 pins, the SRAMs
+are joined from M4 to M5, and a mesh of 2 um straps on M8 and M9, one of each rail every 10 um,
+carries the supply across the block. Supply enters at source points along the M9 straps under each bump
 pad, at a 50 um bump pitch with 16 um pads (an assumption stated in the integration notes). Each
 SRAM is counted at 6 mW. SLVT cells are kept under 35% of the cells; the first builds use LVT and
 RVT only.
@@ -668,8 +671,10 @@ RVT only.
 Scan
 ----
 
-A chain holds at most 1,000 flops. Each lane has about 4,550 flops in five chains of 909 to 910,
-and the top's 11,470 flops of its own make twelve chains of at most 956, so the top has
+A chain holds at most 1,000 flops. Each lane has 4,547 flops in five chains of 909 to 910, and
+the top's 11,975 flops of its own make twelve chains of 997 to 998, so the top has
 40 + 12 = 52 scan ports. Flops become scan flops after the floorplan and are stitched by location
-after the first global placement, in bands per clock domain. The reset synchronizers stay off the
-chains, and no chain ends on a synchronizer's first stage.
+after the first global placement, in bands per clock domain. Once its clock tree is built, the
+top stitches its chains again, leaf by leaf of the tree, so that almost every link joins two
+flops of one leaf and needs no hold repair. The reset synchronizers stay off the chains, and no
+chain ends on a synchronizer's first stage.

@@ -229,6 +229,105 @@ it ran. The commit is the one whose files the run used.
      - 105,030 die
      - ccaa241
      - `first sign-off <first_signoff.rst>`__
+   * - R20
+     - both levels
+     - make signoff in the project's place with the outline goals; the top's die-area goal failed
+     - +4.4 (top), +22.6 (lane)
+     - 0
+     - +9.6 (top), +9.3 (lane)
+     -
+     - 0
+     - 105,030.19 die (goal 105,030.0)
+     - d3bcb77
+     - `outline goals <record_signoff.rst>`__
+   * - R21
+     - pcs_top
+     - first closure trials, not used
+     -
+     -
+     -
+     -
+     -
+     -
+     - before a789bb4
+     - `top closure <top_closure.rst>`__
+   * - R22
+     - pcs_top
+     - ECO, re-stitch by leaf, delay cells, no padding
+     - +16.9 (scratch)
+     - 0
+     - +13.9 (scratch, FF)
+     -
+     -
+     - 7,418 hold cells
+     - before a789bb4
+     - `top closure <top_closure.rst>`__
+   * - R23
+     - pcs_top
+     - ECO, R22 with a lower slew aim
+     - +36.7 (scratch)
+     - 0
+     - +10.6 (scratch, shift FF)
+     -
+     -
+     - 7,779 hold cells
+     - before a789bb4
+     - `top closure <top_closure.rst>`__
+   * - R24
+     - pcs_top
+     - ECO, R23 with a scan_clk tree
+     - +34.6 (scratch)
+     - 0
+     - +6.1 (scratch, shift FF)
+     -
+     -
+     - 8,042 hold cells
+     - before a789bb4
+     - `top closure <top_closure.rst>`__
+   * - R25
+     - pcs_top
+     - ECO with 25 ps of shift margin, rejected
+     -
+     -
+     -
+     -
+     -
+     - 8,922 ECO hold cells
+     - before a789bb4
+     - `top closure <top_closure.rst>`__
+   * - R26
+     - pcs_top
+     - ECO, shift margin 15 ps and delayed scan inputs
+     - +28.3 (scratch)
+     - 0
+     - +14.1 (scratch, FF)
+     - 1 track
+     - 0
+     - 7,425 hold cells, 105,029.18 die
+     - a789bb4
+     - `top closure <top_closure.rst>`__
+   * - R27
+     - both levels
+     - make signoff from a clean checkout; the top failed on scan-enable slew and the record
+     - +36.4 (top), +22.6 (lane)
+     - 0
+     - +12.3 (top), +9.3 (lane)
+     -
+     - 0
+     - 70,098 top cells
+     - dd97474
+     - `top closure <top_closure.rst>`__
+   * - R28
+     - both levels
+     - whole sign-off with the figures recorded, on the layout of R27 after the slew fix
+     - +36.2 (top), +22.6 (lane)
+     - 0
+     - +12.3 (top), +9.3 (lane)
+     -
+     - 0
+     - 70,132 top cells
+     - a5b1d27
+     - `top closure <top_closure.rst>`__
    * - B01
      - pcs_top
      - testbench on the RTL
@@ -272,6 +371,39 @@ it ran. The commit is the one whose files the run used.
      -
      -
      - cc3fecc
+     - `mutants <mutants.rst>`__
+   * - M04
+     - pcs_lane
+     - mutants before the reset runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - dd97474
+     - `mutants <mutants.rst>`__
+   * - M05
+     - pcs_lane
+     - mutants with the reset runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - 1b98b75
+     - `mutants <mutants.rst>`__
+   * - M06
+     - pcs_top
+     - mutants with the reset runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - 1b98b75
      - `mutants <mutants.rst>`__
 
 The scan shift simulation is recorded in `scan shift <scan_shift.rst>`__.

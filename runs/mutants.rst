@@ -79,8 +79,8 @@ no test at the ports can see them:
 Mutant 104 (NAK arming not cleared by the core reset) survived M02 but is caught in M03, by the
 case in which a bad flit arrives in INIT_ACK after a core reset with a NAK outstanding.
 
-Run M06 repeated the top's draw on the frozen RTL with the four reset runs added as extra bench
-runs (532 s on 4 threads). They catch no further mutant of the top. Mutant 94 also survives the
+Run M06 repeated the top's draw on the frozen RTL with the four reset runs added to the bench
+(532 s on 4 threads). They catch no further mutant of the top. Mutant 94 also survives the
 tx resets swept across a flit's passage and the flit offered in the first cycle after a tx
 reset, which agrees with its reason above.
 
@@ -90,7 +90,7 @@ Lane draw
 The lane's sign-off draws its own 30 mutants over all modules and 20 in control logic, and runs
 the same testbench against each, with every one of the eight lanes carrying the mutant. Run M04
 drew it on the frozen RTL with the bench of commit d3bcb77, and run M05 repeated the draw with
-the four reset runs added as extra bench runs. Both passed both bars on 4 threads, in 262 s and
+the four reset runs added to the bench. Both passed both bars on 4 threads, in 262 s and
 390 s.
 
 .. code-block:: text

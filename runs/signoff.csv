@@ -1,31 +1,31 @@
 name,figure,value
 pcs_lane,bench_flit_cycles,2
 pcs_lane,bench_line_gbps,397.1
-pcs_lane,cell_area_um2,2653.09
+pcs_lane,cell_area_um2,2665.85
 pcs_lane,core_area_um2,3969.41
 pcs_lane,die_area_um2,4146.99
 pcs_lane,excepted_endpoints,9705
 pcs_lane,exceptions,23
-pcs_lane,hold_slack_ns,0.008922
+pcs_lane,hold_slack_ns,0.009304
 pcs_lane,max_delays_ns,0.8
 pcs_lane,period_ns,0.9411
-pcs_lane,power_mw,5.35517
-pcs_lane,setup_slack_ns,0.019706
+pcs_lane,power_mw,5.39476
+pcs_lane,setup_slack_ns,0.022588
 pcs_lane,synth_cells,9871
 pcs_lane,timed_endpoints,18592
-pcs_lane,wire_length_um,80639.1
+pcs_lane,wire_length_um,80914.2
 pcs_top,bench_flit_cycles,2
 pcs_top,bench_line_gbps,397.1
-pcs_top,cell_area_um2,11369
+pcs_top,cell_area_um2,9665.02
 pcs_top,core_area_um2,99316.7
-pcs_top,die_area_um2,105030
-pcs_top,excepted_endpoints,24330
+pcs_top,die_area_um2,105029
+pcs_top,excepted_endpoints,24332
 pcs_top,exceptions,19
-pcs_top,hold_slack_ns,0.009627
+pcs_top,hold_slack_ns,0.012314
 pcs_top,max_delays_ns,1.22
 pcs_top,period_ns,0.9411
-pcs_top,power_mw,168.497
-pcs_top,setup_slack_ns,0.004361
+pcs_top,power_mw,163.726
+pcs_top,setup_slack_ns,0.036213
 pcs_top,synth_cells,36360
 pcs_top,timed_endpoints,53640
-pcs_top,wire_length_um,976663
+pcs_top,wire_length_um,955064
