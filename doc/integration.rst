@@ -32,7 +32,7 @@ the pin early by the block's own latency below, so that the port budgets, which 
 mean arrival at the port registers, line up with the chip's registers. Figures are from the
 routed block, flat, with each lane's routed netlist and parasitics (``make block-checks``).
 
-.. list-table:: Clock latency inside the block (ps, from the block pin, R27 layout)
+.. list-table:: Clock latency inside the block (ps, from the block pin, release layout, R29)
    :header-rows: 1
 
    * - Clock
@@ -141,8 +141,8 @@ Power
 -----
 
 The static IR limit of 3% per rail is shared as 0.5% inside each lane and 2.5% at the top, since
-the drops add. The routed block reads 0.29% in the lane and 1.67% at the top (the worse
-rail), so 1.96% together. The sign-off's power on the workload run is 5.39 mW for a lane
+the drops add. The routed block reads 0.29% in the lane and 1.68% at the top (the worse
+rail), so 1.97% together (release run R29). The sign-off's power on the workload run is 5.39 mW for a lane
 and 163.7 mW for the whole block, of which 115.4 mW is in the eight lanes and the eight SRAMs.
 Each SRAM is budgeted at 6 mW for IR drop. The SRAM's figures come from its typical-only model and
 are estimates.

@@ -328,6 +328,28 @@ it ran. The commit is the one whose files the run used.
      - 70,132 top cells
      - a5b1d27
      - `top closure <top_closure.rst>`__
+   * - R29
+     - both levels
+     - release 1.0: make signoff from a clean checkout, every step passed
+     - +36.2 (top), +22.6 (lane)
+     - 0
+     - +12.3 (top), +9.3 (lane)
+     -
+     - 0
+     - 105,029.2 die, 183,500 cells
+     - 7f306ca
+     - `release <release.rst>`__
+   * - R30
+     - both levels
+     - signoff run --release on the layout of R29
+     - +36.2 (top), +22.6 (lane)
+     - 0
+     - +12.3 (top), +9.3 (lane)
+     -
+     - 0
+     -
+     - 7f306ca
+     - `release <release.rst>`__
    * - B01
      - pcs_top
      - testbench on the RTL
