@@ -65,7 +65,10 @@ Results
 
 We ran ``make flat-timing NUM_CORES=4`` with ``ROUTED_DIR`` set to the build tree of ``make
 signoff`` from a clean checkout of commit ccaa241 (the layout of runs R18 and R19). A session
-takes 12 to 24 s and under 1.8 GB. Only func at FF passes.
+takes 12 to 24 s and under 1.8 GB. Only func at FF passes on that layout. The misses below led
+to the top's closure work (``top_closure.rst``), and on the release layout (R29, commit 7f306ca)
+all four runs pass, with worst setup +29.8 ps (func, SS) and worst hold +6.9 ps (shift, SS, the
+first link from ``scan_in[47]``).
 
 .. list-table:: All paths (ps)
    :header-rows: 1
