@@ -15,8 +15,8 @@ Placement and pins
 * The flit streams are on the north edge above their lane slices. The AXI4-Lite port, the core
   and cfg clocks and resets, and the test pins are at the middle of the north edge.
 * ``pt_in`` enters on the west edge and ``pt_out`` leaves on the east edge, on M4 every
-  0.192 um above the height of the lane row, so that the bus crosses the strip above the lanes. The bus belongs to the neighbouring port group and passes through two
-  registers without reset.
+  0.192 um above the height of the lane row, so that the bus crosses the strip above the lanes.
+  The bus belongs to the neighbouring port group and passes through two registers without reset.
 
 Clocks
 ------
@@ -141,11 +141,11 @@ Power
 -----
 
 The static IR limit of 3% per rail is shared as 0.5% inside each lane and 2.5% at the top, since
-the drops add. The routed block reads 0.29% in the lane and 1.68% at the top (the worse
-rail), so 1.97% together (release run R29). The sign-off's power on the workload run is 5.39 mW for a lane
-and 163.7 mW for the whole block, of which 115.4 mW is in the eight lanes and the eight SRAMs.
-Each SRAM is budgeted at 6 mW for IR drop. The SRAM's figures come from its typical-only model and
-are estimates.
+the drops add. The routed block reads 0.29% in the lane and 1.68% at the top (the worse rail),
+so 1.97% together (release run R29). The sign-off's power on the workload run is 5.39 mW for a
+lane and 163.7 mW for the whole block, of which 115.4 mW is in the eight lanes and the eight
+SRAMs. Each SRAM is budgeted at 6 mW for IR drop. The SRAM's figures come from its typical-only
+model and are estimates.
 
 The top's grid was designed for bumps at a 50 um pitch with 16 um pads, with supply entering
 along the M9 straps under each pad. That pitch and pad size are an assumption of this block: a
@@ -209,7 +209,7 @@ bus report of the whole block stands beside the two folders.
   constraints applied and the clocks propagated, so every port delay already holds the clock's
   arrival at the port registers. They need no other file, and each corner has its own.
 * ``make handoff-check`` reads the package alone in OpenSTA and compares worst setup and hold with
-  the sign-off's, within 1% of the mode's shortest period. The package's SPEF is the router's
+  the sign-off's, within 2% of the mode's shortest period. The package's SPEF is the router's
   extraction, which reads the top's worst setup path a few picoseconds worse than the sign-off's
   own extraction. The open timer passes no clock through the kit's clock gates when their test
   enable is held at 1, as in shift mode, so the check reads a run-time copy of the gates' Liberty

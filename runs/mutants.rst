@@ -44,7 +44,7 @@ repeated the same draw on the strengthened bench (RTL just before commit d3bf457
    * - Run
      - All modules
      - Control logic
-     - Survivors
+     - Surviving mutants
    * - M01
      - 28 of 30
      - 18 of 20
@@ -62,19 +62,24 @@ repeated the same draw on the strengthened bench (RTL just before commit d3bf457
      - 19 of 20
      - 12, 30, 94
 
+The last column gives the numbers of the surviving mutants of both draws together. From M03 on,
+mutants 12 and 30 are the two survivors of the draw over all modules and mutant 94 is the one
+survivor in control logic. The M01 row lists six numbers against counts that leave four
+survivors. Its logs were not kept, so we cannot say which figure is wrong.
+
 Mutants 2 and 16 are now caught by the exact marker-miss cases and the exact DESKEW_HUNTS
 counts. The three that remain are listed as weaknesses of the bench, with the reason we believe
 no test at the ports can see them:
 
-* 12: a lane's rx reset status stuck at 0. The lane's lock flag drops within a few cycles of
-  its rx reset, so the hunt, its count and the discarded flit come out the same.
-* 30: lane 7's tx FIFO Gray write pointer advancing without a write. The common write pauses
-  only at almost-full, when the reader is at least 13 words behind, so the pointer running ahead
-  never exposes an unwritten word in these runs. This rests on the port behaviour and was not
-  proved.
-* 94: the core-side synchronizer of the tx reset without its asynchronous clear. The port gate
-  closes ``tx_flit_ready`` in the first cycle anyway, and the logic behind it is reset one cycle
-  later within the 50 ns minimum.
+* Mutant 12: a lane's rx reset status stuck at 0. The lane's lock flag drops within a few cycles
+  of its rx reset, so the hunt, its count and the discarded flit come out the same.
+* Mutant 30: lane 7's tx FIFO Gray write pointer advancing without a write. The common write
+  pauses only at almost-full, when the reader is at least 13 words behind, so the pointer running
+  ahead never exposes an unwritten word in these runs. This rests on the port behaviour and was
+  not proved.
+* Mutant 94: the core-side synchronizer of the tx reset without its asynchronous clear. The port
+  gate closes ``tx_flit_ready`` in the first cycle anyway, and the logic behind it is reset one
+  cycle later within the 50 ns minimum.
 
 Mutant 104 (NAK arming not cleared by the core reset) survived M02 but is caught in M03, by the
 case in which a bad flit arrives in INIT_ACK after a core reset with a NAK outstanding.
@@ -107,7 +112,7 @@ the four reset runs added to the bench. Both passed both bars on 4 threads, in 2
    * - Run
      - All modules
      - Control logic
-     - Survivors
+     - Surviving mutants
    * - M04
      - 26 of 30
      - 17 of 20
@@ -116,6 +121,9 @@ the four reset runs added to the bench. Both passed both bars on 4 threads, in 2
      - 26 of 30
      - 17 of 20
      - 3, 9, 13, 25, 102, 104, 110
+
+The last column gives the numbers of the surviving mutants, four from the draw over all modules
+(mutant 25 among them) and three from the draw in control logic.
 
 The reset runs catch no further lane mutant. We went through every survivor against the
 specification, with probe runs of a bench copy outside the repository where the reason was not

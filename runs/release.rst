@@ -51,8 +51,11 @@ Both passed with nothing open (``signoff/pending`` is empty)::
             SIGNOFF PASS pcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 At a release the mutant bars count the design's own bench alone, which now holds the four reset
-runs. The top's draws left survivors 12 and 30 over all modules and 94 in control logic, the same as
-before, each with its reason in the mutant record.
+runs. The top's draws left the same three surviving mutants as before (28 of 30 and 19 of 20
+caught). In the draw over all modules these are mutant 12, which holds lane 4's rx reset status
+at 0, and mutant 30, which advances lane 7's tx FIFO write pointer on every cycle. In the
+control-logic draw it is mutant 94, which removes the asynchronous clear from the core-side
+synchronizer of the tx reset. Each has its reason in the mutant record.
 
 Commits of the release
 ----------------------

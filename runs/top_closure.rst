@@ -246,7 +246,7 @@ router's parasitics (``scratch``), which read R18 8 ps worse than sign-off on se
 What stays
 ----------
 
-Of the 7,425 hold cells left in R28, 4,257 went in after the tree (func), 1,192 after the tree in
+Of the 7,425 hold cells left in R28, 4,256 went in after the tree (func), 1,192 after the tree in
 shift, 1,509 after global routing and 468 in the ECO. By group:
 
 * The inputs with a minimum delay of 0 keep their cause: ``phy_rx_data`` into the lanes (1,192
