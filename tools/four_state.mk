@@ -6,7 +6,9 @@ FOUR_STATE_DIR = $(BUILD_DIR)/four_state
 FOUR_STATE_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 FOUR_STATE_SRAM := tb/four_state/fakeram_256x128.v
 
-design_field = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))')
+# FOUR_STATE_DESIGN names another design description, such as that of a patched copy.
+FOUR_STATE_DESIGN ?= design.json
+design_field = $(shell python3 -c 'import json; design = json.load(open("$(FOUR_STATE_DESIGN)")); print($(1))')
 FOUR_STATE_SOURCES = $(call design_field," ".join(design["files"] + design["bench"]["files"]))
 FOUR_STATE_TOP = $(call design_field,design["bench"]["top"])
 FOUR_STATE_TIMESCALE = $(call design_field,design["bench"]["timescale"])
