@@ -42,18 +42,21 @@ TOP_RESULTS := $(TOP)/results/asap7/pcs_top/base
 TOP_FINAL_VARIANT := eco
 TOP_FINAL := $(TOP)/results/asap7/pcs_top/$(TOP_FINAL_VARIANT)
 
-.PHONY: all synth floorplan place model ci clean
+.PHONY: all synth floorplan place model ci clean function function-epoch
 .PHONY: synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
 .PHONY: lane-views check-lane check-top gray-lane equiv-lane early-lane early-top
 .PHONY: figures-lane figures-top congestion-top pictures routed-pictures
 .PHONY: route-lane
 
 # The default target builds both levels to GDS and collects the hand-off views, the pin orders
-# and the Gray pointer bus report.
+# and the Gray pointer bus report, for release 1.0 and then for the ECO top of release 1.1.
 all:
 	$(MAKE) views
 	$(MAKE) gray-buses
 	$(MAKE) handoff
+	$(MAKE) epoch-eco
+	$(MAKE) gray-buses-epoch
+	$(MAKE) handoff-epoch
 
 synth: synth-lane synth-top
 floorplan: floorplan-lane floorplan-top
@@ -252,6 +255,7 @@ endef
 
 ci:
 	$(call timed,function)
+	$(call timed,function-epoch)
 	$(call timed,four-state)
 	$(call timed,place-lane)
 	$(call timed,check-lane)
@@ -264,6 +268,11 @@ ci:
 # on the RTL.
 function:
 	signoff run signoff/pcs_top.toml -D build=$(BUILD_DIR) --only lock,design,bench,mutants,coverage
+
+# The same on the patched copy of release 1.1, whose bench holds the release's new runs.
+function-epoch: epoch-source
+	signoff run signoff/pcs_top_link_epoch.toml -D build=$(BUILD_DIR) --only design,bench,mutants,coverage \
+	  --out $(EPOCH_DIR)/function
 
 # LATER STAGES
 # LANE BACK END
@@ -343,14 +352,17 @@ $(TOP_GDS): $(ECO_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds flow/scripts/
 	$(PYTHON_EXE) flow/scripts/merge_block.py $(ECO_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds pcs_lane $@
 
 # SIGN-OFF
-# Every level from its RTL to GDS, the top's ECO, the sign-off command on the lane and then on
-# the top, and the project's own scripts on the routed design. Every step runs even after an
-# earlier one failed, the failures are listed at the end, and then the target fails.
+# Release 1.0 from the RTL to GDS, the top's timing ECO included, then the functional ECO of
+# release 1.1 on that routed top. The sign-off command judges the lane, the released top and the
+# ECO top, and the project's own scripts run on the ECO layout (section RELEASE 1.1 CHECKS). Every
+# step runs even after an earlier one failed, the failures are listed at the end, and then the
+# target fails.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
-SIGNOFF_STEPS := signoff-lane signoff-top scan-shift-final four-state block-checks shares ir-share handoff handoff-check
+SIGNOFF_STEPS := signoff-lane signoff-top signoff-epoch epoch-reference-equiv scan-shift-epoch four-state-epoch \
+  block-checks-epoch shares-epoch ir-share-epoch handoff-epoch handoff-check-epoch abstract-check-epoch
 
-.PHONY: signoff views $(SIGNOFF_STEPS)
-signoff: views
+.PHONY: signoff views gray-buses-epoch $(SIGNOFF_STEPS)
+signoff: views epoch-eco
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -372,6 +384,50 @@ scan-shift-final:
 # BLOCK CHECKS AND HAND-OFF
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/link_epoch.mk
+include flow/link_epoch_reference.mk
+
+# RELEASE 1.1 CHECKS
+# Each check of the ECO layout is the release target with the layout, the design description
+# and the result folders pointed at release 1.1. The hand-off check finds each level's sign-off
+# report under one folder, where the top's is that of the ECO top.
+EPOCH_SIGNOFF_DIR = $(EPOCH_DIR)/signoff
+EPOCH_SETTINGS = TOP_FINAL=$(EPOCH_RESULTS) TOP_GDS=$(EPOCH_RESULTS)/pcs_top.gds ROUTED_TOP=$(EPOCH_RESULTS) \
+  TOP_LAYOUT=$(EPOCH_RESULTS)/6_final.odb TOP_VIEWS=$(EPOCH_DIR)/views_routed TOP_SHIFT_VIEWS=$(EPOCH_DIR)/views_shift \
+  FLAT_DIR=$(EPOCH_DIR)/flat SHARES_DIR=$(EPOCH_DIR)/shares PIN_ORDERS=$(EPOCH_DIR)/pin_orders \
+  HANDOFF_SDC=$(EPOCH_DIR)/handoff_sdc HANDOFF=$(EPOCH_DIR)/handoff HANDOFF_CHECK_DIR=$(EPOCH_DIR)/handoff_check \
+  SIGNOFF_DIR=$(EPOCH_SIGNOFF_DIR) TOP_IR_REPORT=$(SIGNOFF_DIR)/pcs_top_link_epoch/report.json
+epoch_make = $(MAKE) --no-print-directory $(EPOCH_SETTINGS) $(1)
+
+signoff-epoch: epoch-source epoch-reference
+	signoff run signoff/pcs_top_link_epoch.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/pcs_top_link_epoch
+
+scan-shift-epoch:
+	$(call epoch_make,scan-shift SCAN_STAGE=6_final SCAN_TOP_RESULTS=$(EPOCH_RESULTS) SCAN_DIR=$(EPOCH_DIR)/scan_final)
+
+four-state-epoch: epoch-source
+	$(MAKE) --no-print-directory four-state FOUR_STATE_DESIGN=$(EPOCH_SOURCE)/design.json FOUR_STATE_DIR=$(EPOCH_DIR)/four_state
+
+block-checks-epoch gray-buses-epoch shares-epoch ir-share-epoch handoff-epoch:
+	$(call epoch_make,$(patsubst %-epoch,%,$@))
+
+handoff-check-epoch:
+	mkdir -p $(EPOCH_SIGNOFF_DIR)
+	ln -sfn ../../signoff/pcs_lane $(EPOCH_SIGNOFF_DIR)/pcs_lane
+	ln -sfn ../../signoff/pcs_top_link_epoch $(EPOCH_SIGNOFF_DIR)/pcs_top
+	$(call epoch_make,handoff-check)
+
+# The ECO top keeps the released abstract and pin order, so the chip's floorplan stays as it is.
+# ABSTRACT_CASE names a sed script in tests/cases that damages a copy of the ECO top's files,
+# and the target must then fail.
+ABSTRACT_DIR = $(EPOCH_DIR)/abstract
+abstract-check-epoch: $(TOP_VIEWS)/pcs_top.lef $(PIN_ORDERS)/pcs_top_pins.txt
+	$(call epoch_make,$(EPOCH_DIR)/views_routed/pcs_top.lef $(EPOCH_DIR)/pin_orders/pcs_top_pins.txt)
+	mkdir -p $(ABSTRACT_DIR)
+	sed -f $(or $(ABSTRACT_CASE),/dev/null) $(EPOCH_DIR)/views_routed/pcs_top.lef > $(ABSTRACT_DIR)/pcs_top.lef
+	sed -f $(or $(ABSTRACT_CASE),/dev/null) $(EPOCH_DIR)/pin_orders/pcs_top_pins.txt > $(ABSTRACT_DIR)/pcs_top_pins.txt
+	REFERENCE_LEF=$(TOP_VIEWS)/pcs_top.lef LEF=$(ABSTRACT_DIR)/pcs_top.lef \
+	  REFERENCE_PINS=$(PIN_ORDERS)/pcs_top_pins.txt PINS=$(ABSTRACT_DIR)/pcs_top_pins.txt tclsh scripts/compare_abstracts.tcl
 
 # FOUR-STATE SIMULATION
 # Two bench runs in the four-state simulator, where unknown control outputs after reset and

@@ -233,3 +233,128 @@ with the case that made it necessary.
      - None: each restart sends INIT for as long as the port stays in INIT, so every one of them
        must be lost; stated in the specification
      - Protocol model fails at 4 restarts per port and holds at 3
+
+Link epoch change (release 1.1)
+-------------------------------
+
+The change to the link epoch was reviewed twice by readers who had no part in it and were given
+the specification and the RTL patch. They worked ordinary operation, limits, resets and mode
+changes, and the budgets through it, and ran the patched sequencer, the bench and the message
+model where a case needed it. The first reading took an earlier form of the fix, in which a port
+chose its epoch after a cold start from the far end's first echo. Its serious finding replaced
+that rule by the quiet time, and the second reading took the final form. Rows marked sound record
+cases that were checked and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER1
+     - Earlier form. Port F restarts and sends INIT(1) twice, P answers and F runs. P gets a
+       cold start while the second INIT(1) is on the line, takes it, keeps epoch 0 and moves to
+       INIT_ACK. F's data flit 0 echoes 0, so P delivers it as the new sequence 0, and F's next
+       flit 0 is dropped as a duplicate
+     - serious
+     - The earlier rule is dropped. After a cold start the port ignores every received flit for
+       a quiet time of 1,023 cycles, longer than the line's round trip
+     - Message model ``link_cold``, ``link_cold_any`` (pass) and ``link_no_quiet`` (fails,
+       model case 8); run ``resets`` (stale flits within the quiet time)
+   * - ER2
+     - Earlier form. An INIT received while LINK_RESTART holds the port in INIT chose the epoch
+       although the port never left INIT
+     - moderate
+     - Gone with the earlier rule; the quiet counter has no such input
+     - Message model ``link_cold_any``
+   * - ER3
+     - Earlier form's layout. The new gates hang on the core reset pipe flop and on the received
+       INIT flag; slack to the lanes' ``core_rst_n`` pins fell by 57 ps and into ``state_q`` by
+       100 ps, all still met
+     - moderate
+     - The ECO repairs only what the change breaks, with the release's margins, and times both
+       modes at SS and FF before and after routing
+     - ECO log and sign-off of the ECO top (slack, electrical, clocks)
+   * - ER4
+     - The model did not run cold starts, its notes were out of date, and no bench run tested a
+       rule of release 1.1
+     - moderate
+     - Cold starts are in the model and its notes; the bench tests the restart rows, the cfg
+       reset alone, the cold start and the epoch wrap
+     - ``make model``; runs ``link_start`` and ``resets``
+   * - ER5
+     - "Overlap in one common core cycle" is not a rule at the pins: the reset paths differ by a
+       few cycles, so pins that overlap by 0.8 ns can miss the cold start and resets 4 ns apart
+       can make one
+     - minor
+     - The specification defines the cold start at the pins (a whole ``core_clk`` cycle of
+       overlap) and the two separate cases, with a band between in which either is safe
+     - Run ``resets`` (overlapping and separate resets)
+   * - ER6
+     - Power-on with resets that never overlap leaves the epoch and the quiet counter unknown,
+       and a four-state run never starts the link
+     - minor
+     - Power-on must be a cold start, as the specification and the integration notes now say
+     - Four-state runs, which start with both resets together
+   * - ER7
+     - Scan shift leaves shifted data in ``epoch_q``, ``starting_q`` and ``state_q``, and the
+       reset pipes can load the quiet counter at random
+     - minor
+     - The return to functional mode after shift must be a cold start; the quiet counter stays
+       off the chains, as the specification's section Scan says
+     - Scan shift simulation; chain lengths unchanged
+   * - ER8
+     - After the change the bench still checked the earlier form (epoch ECHO + 1 after a cold
+       start)
+     - serious
+     - The cold-start checks follow the final form: epoch 0, stale flits inside the quiet time
+       dropped, the first INIT_ACK no earlier than the quiet time's end
+     - Runs ``resets`` and ``link_start`` on the patched RTL
+   * - ER9
+     - The longer start after power-on moves every later core reset of the ``resets`` run to
+       another clock phase. A core reset alone then clears an elastic buffer's read pointer, whose
+       reset the write side sees before its own, so a write at pointer 8 reads as full, raises
+       overflow and unlocks the lane (LANE_LOCKED 0x60 30 cycles after the reset). Release 1.0's
+       lane has the fault and passes only at the bench's old phases
+     - serious
+     - Open. The fix belongs in the lane's elastic buffer, which this ECO does not touch; the
+       failing check stays in the bench as a listed miss
+     - Run ``resets`` on the patched RTL (fails); ``signoff/pending``
+   * - ER10
+     - The quiet time's requirement on the line's round trip had no number
+     - moderate
+     - The specification estimates the port's own latency (about 25 ns out, 45 ns in) and leaves
+       about 800 ns of the 963 ns for both PHYs and the channel; the integration notes state it
+     - None at the ports; the line's round trip is the integrator's
+   * - ER11
+     - The table's rows and the quiet time's start and end were loosely worded
+     - minor
+     - A cold start overrides the other rows; the quiet time starts at the synchronized release
+       and a core reset alone during it holds the count
+     - Specification, section Link start
+   * - ER12
+     - Power-on start, both ends starting together, LINK_RESTART from INIT_ACK and RUN
+     - sound
+     - None needed
+     - Runs ``link_start`` and every run's start-up
+   * - ER13
+     - Four and five restarts in a row with every INIT lost; restarts while in INIT keep the
+       epoch; stale INIT, INIT_ACK and data flits inside the quiet time are dropped
+     - sound
+     - None needed
+     - Message model ``link_resets4``, ``link_resets5``, ``link_any``; run ``link_start``
+   * - ER14
+     - A release 1.0 port against a release 1.1 port, either way round, without cold starts
+     - sound
+     - None needed
+     - Message model with the rules set per port, 2 and 3 restarts per port (reviewer's runs, not
+       in ``make model``)
+   * - ER15
+     - Budgets: the change adds no stage to the CRC verdict, NAK to replay, rollback or deskew
+       release paths; new logic sits on flop-driven terms with 126 ps or more to spare at SS
+     - sound
+     - None needed
+     - Latency assertions in every bench run; sign-off timing of the ECO top

@@ -322,7 +322,12 @@ Field rules:
   enabled again. Data flits lost meanwhile are replayed. During a cfg reset every lane is seen as
   disabled, so a cfg reset alone takes the link down and brings it back with the default values.
 * LINK_RESTART holds the port in the INIT state while it is 1. The release starts a normal
-  link start.
+  link start. The link epoch that the INIT flits carry follows the specification (section Link
+  start). In release 1.1 a restart advances it only if the port was in INIT_ACK or RUN, a cfg
+  reset alone keeps it, and a cold start (``core_rst_n`` and ``cfg_rst_n`` asserted together)
+  sets it to 0 and makes the port ignore every received flit for 1,023 ``core_clk`` cycles after
+  the core reset's release. In release 1.0 every restart advanced it, every cfg reset cleared it,
+  and there was no quiet time.
 * COUNTER_CLEAR holds every counter and sticky bit at zero while it is 1. An event in the same
   cycle is lost.
 * MARKER_PERIOD is taken by a lane's receiver only while that lane is disabled, and by the
@@ -357,6 +362,12 @@ Where requests meet
    * - INIT received in RUN
      - The port clears its state, counts the discarded flits in INIT_DROPPED and answers with
        INIT_ACK
+   * - Any flit received within 1,023 ``core_clk`` cycles of the release of a cold start
+     - Release 1.1: the port stays in INIT and takes nothing from it. Release 1.0: acted on as
+       in INIT
+   * - LINK_RESTART or a core reset while the port is still in INIT
+     - Release 1.1: the epoch is kept, and the INIT flits go on unchanged. Release 1.0: the epoch
+       advances
    * - AXI read and write of one register in one cycle
      - The read returns the old value
    * - Counter read while it counts

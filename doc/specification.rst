@@ -156,21 +156,74 @@ port.
 Sending ACK = 1023 at the start matters. With ACK = 0 the far end would free flit 0 before it
 arrived, and a corrupted first flit would be lost.
 
-Each port keeps a 2-bit link epoch, which advances by one each time the port enters INIT. It is
-cleared by a cfg reset and kept through a core reset. Each port also keeps the far end's epoch,
-learned from every INIT and from every INIT_ACK that it acts on. A port in INIT or INIT_ACK
-trusts only flits that echo its own epoch. An INIT or INIT_ACK with an epoch other than the
-learned one means that the far end has restarted again, so a port in INIT_ACK clears again and
-stays there, and a port in RUN clears and moves to INIT_ACK.
+Each port keeps a 2-bit link epoch of its own and the far end's epoch, which it learns from
+every INIT and from every INIT_ACK that it acts on. A port in INIT or INIT_ACK trusts only flits
+that echo its own epoch. An INIT or INIT_ACK with an epoch other than the learned one means that
+the far end has restarted again, so a port in INIT_ACK clears again and stays there, and a port
+in RUN clears and moves to INIT_ACK.
+
+In release 1.1 the own epoch changes only as the table below gives. A cold start is a core
+reset and a cfg reset asserted together, as at power-on, and overrides the other rows. At the
+pins, both resets low across one whole ``core_clk`` cycle is a cold start. A cfg reset released
+at least 6 ``core_clk`` cycles before the core reset is asserted, or a core reset released at
+least one cycle before the cfg reset is asserted, are two separate resets. Anything between may
+be taken either way, and either is safe. Power-on must be a cold start, and so must the return
+to functional mode after scan shift, because the epoch and the quiet counter are not set before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Own epoch
+   * - Core reset or LINK_RESTART begins while the port is in INIT_ACK or RUN
+     - advances by one
+   * - Core reset or LINK_RESTART begins while the port is in INIT
+     - kept
+   * - cfg reset alone
+     - kept
+   * - Cold start
+     - 0
+
+A port leaves INIT only through INIT_ACK and returns to it only at a core reset or a restart, so
+a port that is in INIT when a restart begins has sent nothing but INIT flits of its epoch since
+the last one. Keeping the epoch then looks to the far end like a longer INIT, and restarts whose
+INIT flits are all lost never bring the epoch back to a value that the far end still echoes.
+
+A cold start loses the port's history, so the epoch starts again from 0 and the port cannot tell
+which of its epochs the far end still echoes. The port therefore ignores every received flit for
+a quiet time of 1,023 core cycles (963 ns), which starts when the synchronized core reset of a
+cold start is released, three to four cycles after ``core_rst_n`` rises. A core reset alone
+during the quiet time holds the count, so the quiet time ends later. The port sends INIT flits
+meanwhile. The quiet time must be longer than the line's round trip, from this port's transmit
+framer through both PHYs and the far end's receive and transmit paths back to this port's
+receiver. A port of this design takes about 25 ns from the transmit framer to ``phy_tx_data``
+(up to 16 words in the tx FIFO) and about 45 ns from ``phy_rx_data`` to the sequencer (the
+elastic buffer and up to 30 words of deskew), estimated from the FIFO depths. Two such ports take
+about 140 ns of the round trip, so about 800 ns remain for both PHYs and the channel in both
+directions. The far end has then taken or lost every flit that the port sent before
+the cold start, and every flit that the port takes was sent by the far end after that. A stale
+answer or data flit can then never cross a cold start, while the cold start keeps the minimum
+reset length of 50 ns.
 
 The epoch closes holes that the protocol model found. Without the echo in INIT_ACK, a port that
 is reset while the far end still answers its previous INIT takes one of those old answers as a
 reply, and a data flit sent before the reset is delivered as the new sequence 0. Without the
 echo in ordinary flits, a port that leaves INIT on a stale INIT takes a data flit that the far
 end sent before it cleared. Without the epoch test on INIT_ACK in RUN, such a port and a running
-far end wait for each other forever. An old answer can still be mistaken for a new one after
-four restarts in a row whose INIT flits were all lost, and after a cfg and core reset together,
-when the epoch starts again from 0.
+far end wait for each other forever.
+
+Release 1.0 advanced the own epoch at every core reset and every LINK_RESTART, cleared it at any
+cfg reset, and had no quiet time. Four restarts in a row whose INIT flits were all lost then
+brought the epoch back to the value that the far end still echoed, and so could one restart
+after a cfg reset alone. After a cold start, an answer or data flit sent before it could still
+arrive. In each case a stale INIT_ACK was taken as a reply, and a data flit sent before the
+restart could be delivered as the new sequence 0 (cases 6 and 7 of the protocol model notes).
+
+The flit format is the same in both releases, and the release 1.1 rules change only how a port
+sets its own epoch and what it takes after a cold start, so a release 1.1 port and a release 1.0
+port can share one link. Each port's rules guard its own starts, so the 1.0 port keeps the 1.0
+weaknesses in its own starts. The protocol model checks two ports of one release at a time. A
+mixed link was not model-checked.
 
 Receiver
 ~~~~~~~~
@@ -209,11 +262,15 @@ Protocol models
 The retry protocol was model-checked in Murphi before the sequencer RTL was written, in two
 models that the notes on the retry protocol models describe with their sizes and what they
 leave out. The message model runs two ports over a line that corrupts and loses flits both
-ways, with resets of either end. It found the stale-answer faults that the link epoch closes
-(cases 2 to 4 of those notes) and holds at three restarts per port. The pipeline model runs
-one port's transmit side cycle by cycle with all its tables. It found that row 1 could be read
-before a new flit's second half was written, and that a replay could start before both rows held
-its flit. Both are fixed in the RTL, and each case is a testbench scenario.
+ways, with restarts and cold starts of either end. It found the stale-answer faults that the
+link epoch closes (cases 2 to 4 of those notes). With the release 1.0 rules it fails at four
+restarts per port (case 6) and at a cold start (case 7). With the release 1.1 rules it holds with
+any number of restarts and cold starts at both ports, and at four and five restarts per port.
+Without the quiet time the release 1.1 rules fail at a cold start (case
+8). The pipeline model runs one port's transmit side cycle by cycle with all its tables. It found
+that row 1 could be read before a new flit's second half was written, and that a replay could
+start before both rows held its flit. Both are fixed in the RTL, and each case is a testbench
+scenario.
 
 Units
 -----
@@ -329,7 +386,8 @@ Top partition
    * - ``rx_checker``
      - sequence check, ACK and NAK extraction, holds a flit until its verdict, receive output
    * - ``retry_sequencer``
-     - link state, sequence numbers, ACK window, NAK rollback, replay timer
+     - link state, link epoch, sequence numbers, ACK window, NAK rollback, replay timer, and in
+       release 1.1 the quiet time after a cold start
    * - ``replay_buffer``
      - eight SRAM wrappers with their address and data registers
    * - ``tx_framer``
@@ -505,7 +563,8 @@ reading before the write pointer can return to zero.
    * - ``cfg_rst_n``
      - The registers return to their defaults. The lanes see themselves disabled during the
        reset, so the link goes down and comes back. The protocol state is kept, so data flits
-       lost meanwhile are replayed. The AXI channels are not ready.
+       lost meanwhile are replayed. The AXI channels are not ready. In release 1.1 the link
+       epoch is kept too. Release 1.0 cleared it.
    * - ``tx_rst_n``
      - The tx FIFOs (both sides) and the line side of the transmit framer are reset, and the
        flit in flight is abandoned. ``tx_flit_ready`` is low. After release the transmitter
@@ -519,7 +578,9 @@ Every reset must be held for at least 50 ns. That is enough for two synchronizer
 two flops in the slowest clock of any domain that it reaches (4 x 1.2047 ns), for the other
 side of each FIFO to see it through its own synchronizer, and for both FIFO pointers to be
 zero together before either side is released. The resets may be asserted alone or together,
-in any order.
+in any order. A core and a cfg reset that overlap in at least one core cycle are a cold start,
+which clears the link epoch and, in release 1.1, starts the quiet time (section Link start). In
+release 1.0 a cfg reset alone cleared the epoch.
 
 Port budgets
 ------------
@@ -678,3 +739,8 @@ after the first global placement, in bands per clock domain. Once its clock tree
 top stitches its chains again, leaf by leaf of the tree, so that almost every link joins two
 flops of one leaf and needs no hold repair. The reset synchronizers stay off the chains, and no
 chain ends on a synchronizer's first stage.
+
+Release 1.1 adds the ten flops of the sequencer's quiet counter (``quiet_q``) as plain flops off
+the chains. The ECO keeps the released chains, their order, lengths and ports as handed off, and
+ten more flops would take a chain past 1,000 or change ten chains. The counter is loaded at every
+cold start, which must follow scan shift, so its value in test is never used.

@@ -6,7 +6,13 @@ const
   CAPACITY: 1;      -- flits in flight each way
   ID_SPACE: 4;      -- payload tags checked at the receiver
   EPOCH_SPACE: 4;   -- link epoch, 2 bits as in the design
-  RESETS: 3;        -- resets or restarts per port
+  RESETS: 3;        -- core resets or restarts per port
+  COLD_STARTS: 0;   -- core and cfg resets together, per port
+  COLD_PORT: 2;     -- port that may cold start, 2 for both
+  BOUNDED: true;    -- false allows any number of both kinds of start
+  EPOCH_1_1: true;  -- release 1.1 epoch rules, false for release 1.0
+  RELATIVE: false;  -- epochs kept relative to the own epoch
+  COLD_DRAIN: true; -- quiet time after a cold start, release 1.1
 
 type
   seq_t: 0..SEQ_SPACE - 1;
@@ -44,8 +50,10 @@ type
     nak_pending: boolean;
     nak_timer: boolean;
     slot: array [0..WINDOW - 1] of slot_t;
-    starts: 0..RESETS;  -- entries into INIT, kept through resets
+    epoch: epoch_t;
     far: epoch_t;       -- far epoch, undefined in INIT until learned
+    starts: 0..RESETS;  -- counts, undefined when not BOUNDED
+    cold_starts: 0..COLD_STARTS;
     -- ghost state for the checks
     sent_id: id_t;
     want_id: id_t;
@@ -60,6 +68,7 @@ type
 var
   port: array [port_t] of state_t;
   line: array [port_t] of channel_t;   -- line[p] carries flits towards port p
+  quiet: boolean;                      -- ghost, no more resets of either kind
 
 -- ARITHMETIC
 
@@ -78,16 +87,39 @@ begin
   return (a + 1) % ID_SPACE;
 end;
 
--- The epoch is the count of starts, so it needs no state of its own.
-function own_epoch(p: port_t): epoch_t;
-begin
-  return port[p].starts % EPOCH_SPACE;
-end;
-
 -- A value a is a valid ack or NAK when it lies in [oldest - 1, next - 1].
 function in_window(p: port_t; a: seq_t): boolean;
 begin
   return seq_diff(a, seq_add(port[p].oldest, SEQ_SPACE - 1)) <= seq_diff(port[p].next, port[p].oldest);
+end;
+
+-- EPOCHS
+
+-- Epochs are only copied, compared and stepped, so with RELATIVE the own
+-- epoch is subtracted from every value that stands for it (the far end's
+-- learned epoch, EPOCH of flits sent, ECHO of flits received). This merges up
+-- to four states into one. Only the cold value 0 is absolute, so a cold start
+-- then takes any value.
+procedure set_epoch(p: port_t; e: epoch_t);
+var
+  shift: epoch_t;
+begin
+  port[p].epoch := e;
+  if RELATIVE then
+    shift := (EPOCH_SPACE - e) % EPOCH_SPACE;
+    port[p].epoch := 0;
+    if !isundefined(port[1 - p].far) then
+      port[1 - p].far := (port[1 - p].far + shift) % EPOCH_SPACE;
+    end;
+    for i: 0..CAPACITY - 1 do
+      if !isundefined(line[1 - p].flit[i].epoch) then
+        line[1 - p].flit[i].epoch := (line[1 - p].flit[i].epoch + shift) % EPOCH_SPACE;
+      end;
+      if !isundefined(line[p].flit[i].echo) then
+        line[p].flit[i].echo := (line[p].flit[i].echo + shift) % EPOCH_SPACE;
+      end;
+    end;
+  end;
 end;
 
 -- STATE CLEARING
@@ -156,7 +188,7 @@ begin
     f.ack := seq_add(port[p].expected, SEQ_SPACE - 1);
     f.nak := port[p].nak_pending;
   else
-    f.epoch := own_epoch(p);
+    f.epoch := port[p].epoch;
   end;
   if port[p].link != INIT then
     f.echo := port[p].far;
@@ -241,11 +273,9 @@ begin
     if f.init then
       port[p].far := f.epoch;
       port[p].link := INIT_ACK;
-    elsif f.init_ack then
-      if f.echo = own_epoch(p) then
-        port[p].far := f.epoch;
-        port[p].link := INIT_ACK;
-      end;
+    elsif f.init_ack & f.echo = port[p].epoch then
+      port[p].far := f.epoch;
+      port[p].link := INIT_ACK;
     end;
   case INIT_ACK:
     if f.init | f.init_ack then
@@ -253,10 +283,10 @@ begin
       if f.epoch != port[p].far then
         clear_state(p);
         port[p].far := f.epoch;
-      elsif f.init_ack & f.echo = own_epoch(p) then
+      elsif f.init_ack & f.echo = port[p].epoch then
         port[p].link := RUN;
       end;
-    elsif f.echo = own_epoch(p) then
+    elsif f.echo = port[p].epoch then
       port[p].link := RUN;
       take_ack(p, f);
       if f.data then
@@ -381,13 +411,44 @@ ruleset p: port_t do
   -- Covers a core reset and LINK_RESTART alike. The flush of the receive
   -- side at a core reset is covered by the lossy line.
   rule "reset or restart"
-    port[p].starts < RESETS
+    !quiet & (!BOUNDED | port[p].starts < RESETS)
   ==>
   begin
+    -- INIT is entered only here and at a cold start, so a port that has
+    -- left INIT in the current epoch is exactly one that is not in INIT now.
+    if !EPOCH_1_1 | port[p].link != INIT then
+      set_epoch(p, (port[p].epoch + 1) % EPOCH_SPACE);
+    end;
     clear_state(p);
     port[p].link := INIT;
-    port[p].starts := port[p].starts + 1;
+    if BOUNDED then
+      port[p].starts := port[p].starts + 1;
+    end;
     undefine port[p].far;
+  end;
+
+  -- With COLD_DRAIN (the quiet time of release 1.1, longer than the line's
+  -- round trip) the far end has taken or lost the port's last flit from
+  -- before the cold start, and every flit that it sent until then is lost.
+  ruleset cold_value: epoch_t do
+    rule "cold start"
+      !quiet & (COLD_PORT = 2 | p = COLD_PORT)
+      & COLD_STARTS > 0 & (!BOUNDED | port[p].cold_starts < COLD_STARTS)
+      & (RELATIVE | cold_value = 0)
+      & (!COLD_DRAIN | line[1 - p].count = 0)
+    ==>
+    begin
+      if COLD_DRAIN then
+        flush_line(p);
+      end;
+      clear_state(p);
+      port[p].link := INIT;
+      set_epoch(p, cold_value);
+      if BOUNDED then
+        port[p].cold_starts := port[p].cold_starts + 1;
+      end;
+      undefine port[p].far;
+    end;
   end;
 
   rule "lose flit"
@@ -412,6 +473,15 @@ ruleset p: port_t do
 
 end;
 
+-- Without a bound on resets, every deadlock could be left by one more reset.
+-- Setting quiet ends the resets, so that the liveness check still applies.
+rule "resets end"
+  !BOUNDED & !quiet
+==>
+begin
+  quiet := true;
+end;
+
 -- START
 
 startstate
@@ -423,9 +493,15 @@ begin
     port[p].sent_id := 0;
     port[p].want_id := 0;
     port[p].loss_allowed := false;
-    port[p].starts := 0;
+    -- power-on is a cold start
+    port[p].epoch := 0;
+    if BOUNDED then
+      port[p].starts := 0;
+      port[p].cold_starts := 0;
+    end;
     flush_line(p);
   end;
+  quiet := false;
 end;
 
 -- PROPERTIES

@@ -1,0 +1,3 @@
+# Two neighbouring pins of the pin order swapped
+/^north  *0 /{h;d}
+/^north  *1 /{G}
