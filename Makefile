@@ -215,13 +215,18 @@ define draw
 endef
 
 pictures: doc/images/pcs_lane_placed.png doc/images/pcs_top_placed.png
-routed-pictures: doc/images/pcs_lane_routed.png doc/images/pcs_top_routed.png
+routed-pictures: doc/images/pcs_lane_routed.png doc/images/pcs_top_routed.png doc/images/pcs_top_link_epoch_routed.png
 
 doc/images/pcs_lane_routed.png: $(LANE_RESULTS)/6_final.def scripts/draw_layout.tcl
 	mkdir -p $(@D)
 	$(call draw,$<,$@,$(KIT_LEFS))
 
 doc/images/pcs_top_routed.png: $(TOP_FINAL)/6_final.def scripts/draw_layout.tcl
+	mkdir -p $(@D)
+	$(call draw,$<,$@,$(KIT_LEFS) $(SRAM_LEF) $(LANE_ROUTED_VIEWS)/pcs_lane.lef)
+
+# The ECO top of release 1.1, drawn the same way
+doc/images/pcs_top_link_epoch_routed.png: $(TOP)/results/asap7/pcs_top/link_epoch/6_final.def scripts/draw_layout.tcl
 	mkdir -p $(@D)
 	$(call draw,$<,$@,$(KIT_LEFS) $(SRAM_LEF) $(LANE_ROUTED_VIEWS)/pcs_lane.lef)
 

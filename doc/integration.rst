@@ -85,6 +85,17 @@ plus the far side of each FIFO). A typical start-up is:
 #. Release ``tx_rst_n``, ``rx_rst_n[7:0]`` and ``core_rst_n``. The port starts the link from
    INIT on its own.
 
+Step 1 is a cold start, since ``core_rst_n`` and ``cfg_rst_n`` are low together for at least one
+whole ``core_clk`` cycle. Power-on must always be one, and so must the return to functional mode
+after scan shift. In release 1.1 a cold start sets the link epoch to 0, and the port then takes
+nothing from the line for 1,023 ``core_clk`` cycles (963 ns) after the core reset's release, so
+that no flit sent before the cold start is taken after it. The line's round trip, through both
+ports, both PHYs and the channel, must stay below that. A port of this design takes about 70 ns
+of it each way round, so about 800 ns are left for both PHYs and the channel in both directions.
+A cfg reset released at least 6 ``core_clk`` cycles before ``core_rst_n`` falls, or a core reset
+released at least one cycle before ``cfg_rst_n`` falls, are two separate resets and keep the
+epoch.
+
 What one domain's reset alone does at the ports:
 
 .. list-table::
@@ -132,6 +143,10 @@ Scan
        functional clock through each level's clock muxes
    * - Functional mode
      - ``scan_mode`` = 0 and ``scan_en`` = 0, ``scan_clk`` = 0
+
+Release 1.1 adds the ten flops of the link start's quiet counter as plain flops off the chains,
+so that the chains, their lengths and their ports stay as in release 1.0. The counter is loaded
+at the cold start that must follow scan shift.
 
 The chains invert (the scan flops have only QN). ``make scan-shift`` flushes every chain through
 the routed netlists and lists each chain's length and inversion. Capture mode, the reset
@@ -221,6 +236,36 @@ bus report of the whole block stands beside the two folders.
 * The pin order lists each signal pin with its edge, layer and position, in order along each
   edge, and the CI floorplan check holds every pin to its edge and layer.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 is a functional ECO of the routed top of release 1.0. The lanes and the SRAMs are
+the same, and so are the top's outline, pins, LEF and pin order (``make abstract-check-epoch``
+compares them line by line). ``make handoff-epoch`` builds its package into
+``build/link_epoch/handoff`` with the same files as release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Change from release 1.0
+   * - Ports
+     - none
+   * - Registers
+     - no field is added or moved; CTRL.LINK_RESTART and the link start behave as the interface
+       note gives for release 1.1, and a cfg reset alone no longer clears the link epoch
+   * - Link start
+     - a restart in INIT keeps the epoch; a cold start sets it to 0 and starts a quiet time of
+       1,023 ``core_clk`` cycles; the link comes up that much later after power-on
+   * - Cells
+     - 74 added (10 of them flops off the scan chains), 21 removed, none moved
+   * - Timing views
+     - written again from the ECO layout; the top's worst func setup at SS is 27.5 ps against
+       29.8 ps in release 1.0 (flat timing of the whole block, 28.5 ps), all else within a few
+       picoseconds
+   * - Power
+     - the added cells change the top's power by less than the figures' rounding
+
 Estimated or not checked
 ------------------------
 
@@ -229,5 +274,11 @@ Estimated or not checked
   analysed.
 * Capture mode, test patterns and the reset synchronizers' own test are not part of this
   delivery.
-* The link epoch has two bits: four link restarts in a row, each with every INIT lost, can make
-  a stale INIT_ACK look current (specification, section Link protocol).
+* Release 1.0 tops keep the epoch wrap (four link restarts in a row, each with every INIT lost)
+  and have no quiet time, also when the far end is a release 1.1 top. A mixed link was not
+  model-checked.
+* A core reset alone can make a lane's elastic buffer report an overflow, because its read
+  pointer is cleared before its write side's reset arrives. The lane then relocks and the link
+  starts later. The fault is in the released lane, which release 1.1 does not change, and the
+  bench's ``resets`` run fails on it.
+* The line's round trip against the quiet time is the integrator's to check.

@@ -415,8 +415,18 @@ lane is unlocked or in reset, all lanes are held flushed until it is ready.
 
 DESKEW_HUNTS counts each fault that starts a hunt: one for a fault while aligned, and one for
 each failed release while all lanes are ready (a full FIFO or unequal counts). Waiting for a lane
-to lock is not counted again, and the first alignment after a core reset is not counted. A
-single lane's loss of lock and relock therefore adds exactly 1.
+to lock is not counted again, and the first alignment after a core reset is not counted.
+
+A single lane's loss of lock or rx reset adds exactly 1 when no other lane's markers arrive more
+than one word ahead of that lane's, and exactly 2 when another lane's markers arrive two words
+or more ahead. In between either count is correct. While the lane is out of lock every lane is
+held flushed, so a lane whose marker comes two or more words earlier has discarded it by the time
+the relocked lane is ready. The relocked lane, and every lane level with it or behind it, then
+holds its marker and waits M - S words for the leading lane's next marker, at least 69 - 26 = 43
+words, which overfills its 30 words. That failed release is counted. The flush starts the hunt
+again with every lane ready, the leading lane's next marker comes only S words ahead, and the
+second release succeeds. No flit is delivered from the failed release, and alignment takes one
+marker period longer. Release 1.0 behaves the same, and its specification said 1 in every case.
 
 Replay buffer
 ~~~~~~~~~~~~~

@@ -38,7 +38,7 @@
     * - ``registers``
       - M = 69
       - ID, read-only and unmapped addresses, byte strobes, AW before W and W before AW,
-@@ -251,6 +254,152 @@
+@@ -251,6 +254,151 @@
       - with 256 flits unacknowledged and REPLAY_TIMEOUT at 1000 cycles, longer than one resend
         of the window, REPLAYING reads 1, at least 256 replays are compared with their first
         copies, and LANE_ERRORS reads 0 (no TX_UNDERFLOW)
@@ -101,8 +101,7 @@
 +51.8 ns for the cfg reset that ends where ``cfg_clk`` falls, and the second 51.2 ns.
 +
 +These expectations, and those of case 6, apply to release 1.1. Release 1.0's RTL fails them,
-+as the specification says it must, and every other check of the bench holds for both releases.
-+With the bench of release 1.1, the runs end as follows:
++as the specification says it must. With the bench of release 1.1, the runs end as follows:
 +
 +.. list-table::
 +   :header-rows: 1
@@ -191,7 +190,7 @@
  
  Reset tests
  ~~~~~~~~~~~
-@@ -298,7 +447,9 @@
+@@ -298,7 +446,9 @@
       - every reset together for 50 ns in mid-traffic; core and tx, core and cfg, cfg and rx,
         tx and rx, core and rx, and all four, each asserted 0 to 30 ns into the case and held
         50 to 90 ns, so that the order of assertion and release varies. Every check above
@@ -202,36 +201,38 @@
     * - From a random start state
       - ``reset_start`` with seeds 9 (all together) and 10 (each alone)
       - the random start is checked at time 0; the register defaults, and with all resets
-@@ -393,16 +544,16 @@
+@@ -393,16 +543,16 @@
       - 0.7 s
       - pass
     * - ``resets``
 -     - 20 us
 -     - 2.2 s
-+     - 30 us
-+     - 4.6 s
-      - pass
+-     - pass
++     - 32 us
++     - 9.8 s
++     - fails the check of LANE_LOCKED after a core reset alone (Open points)
     * - ``link_start``
 -     - 13 us
 -     - 1.5 s
 +     - 19 us
-+     - 2.9 s
++     - 5.3 s
       - pass
     * - ``lanes``
 -     - 22 us
 -     - 2.3 s
-+     - 39 us
-+     - 7.2 s
++     - 41 us
++     - 10.0 s
       - pass
     * - ``registers``
       - 10 us
-@@ -413,6 +564,10 @@
+@@ -413,6 +563,11 @@
  workload run delivers that rate in both directions. The whole bench check, with its build,
  took 39 s at the top and 45 s for the lane. Misses that are still open are listed in ``signoff/pending``.
  
 +The rows of ``resets``, ``link_start`` and ``lanes`` are from the bench of release 1.1 on the
-+patched RTL. Its sign-off bench check ran the twelve runs in 43 s together on a shared machine,
-+and the sign-off notes that more than 40 s slows its gate-level and mutant checks.
++patched RTL. Its sign-off bench check ran the twelve runs in 52 s together on a shared machine,
++and the sign-off notes that more than 40 s slows its gate-level and mutant checks. With
++``resets`` failing, the sign-off's coverage and mutant checks do not run.
 +
  The sign-off's bench check does not run the four reset runs. Their figures below are from a
  Verilator build of the bench with the same options, each run alone:
@@ -262,15 +263,16 @@
  
  Four-state simulation
  ---------------------
-@@ -475,6 +637,12 @@
+@@ -475,6 +637,13 @@
  unknown control outputs and unknown ``phy_tx_data`` see real X values. The four reset runs were
  not run in it.
  
-+With release 1.1 the three runs of the four-state target pass on the patched RTL: ``resets``
-+with seed 5, which includes the cold starts, ``line_errors`` with seed 3, and ``resets`` with
-+seed 9 from a random start of the design. No control output is unknown after reset, and no
-+latency assertion fails. A copy whose pass-through assertion asked for one cycle instead of
-+two failed in that simulator with the assertion's message, so the assertions are evaluated.
++With release 1.1, of the three runs of the four-state target, ``line_errors`` (seed 3) passes
++on the patched RTL. Both ``resets`` runs, seed 5 and seed 9 from a random start of the design,
++fail only the check of LANE_LOCKED after a core reset alone (0x60 and 0x81), and every other
++step passes, the cold starts included. No control output is unknown after reset, and no latency
++assertion fails. A copy whose pass-through assertion asked for one cycle instead of two failed
++in that simulator with the assertion's message, so the assertions are evaluated.
 +
  Model check
  -----------
