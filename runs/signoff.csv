@@ -29,3 +29,18 @@ pcs_top,setup_slack_ns,0.036213
 pcs_top,synth_cells,36360
 pcs_top,timed_endpoints,53640
 pcs_top,wire_length_um,955064
+pcs_top_link_epoch,bench_flit_cycles,2
+pcs_top_link_epoch,bench_line_gbps,396.7
+pcs_top_link_epoch,cell_area_um2,9672.08
+pcs_top_link_epoch,core_area_um2,99316.7
+pcs_top_link_epoch,die_area_um2,105029
+pcs_top_link_epoch,excepted_endpoints,24332
+pcs_top_link_epoch,exceptions,19
+pcs_top_link_epoch,hold_slack_ns,0.01019
+pcs_top_link_epoch,max_delays_ns,1.22
+pcs_top_link_epoch,period_ns,0.9411
+pcs_top_link_epoch,power_mw,163.111
+pcs_top_link_epoch,setup_slack_ns,0.034121
+pcs_top_link_epoch,synth_cells,36409
+pcs_top_link_epoch,timed_endpoints,53660
+pcs_top_link_epoch,wire_length_um,955811
