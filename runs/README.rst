@@ -427,6 +427,72 @@ it ran. The commit is the one whose files the run used.
      -
      - 1b98b75
      - `mutants <mutants.rst>`__
+   * - R31
+     - model
+     - message model of the link epoch fix, first form and final form
+     -
+     -
+     -
+     -
+     -
+     -
+     - c0bf258
+     - `link epoch <link_epoch.rst>`__
+   * - R32
+     - pcs_top ECO
+     - ECO of the first form; equiv undecided on 26 CRC registers
+     - +34.0
+     - 0
+     - +10.5 (shift, FF)
+     -
+     - 0
+     -
+     - before c0bf258
+     - `link epoch <link_epoch.rst>`__
+   * - R33
+     - pcs_top ECO
+     - ECO of the final form; equiv and rtl find 12 registers wrong (a reused net)
+     - +28.5 (router)
+     -
+     -
+     -
+     -
+     -
+     - before c0bf258
+     - `link epoch <link_epoch.rst>`__
+   * - R34
+     - pcs_top ECO
+     - release 1.1 layout; frozen, equiv, rtl pass
+     - +27.5 (router)
+     - 0
+     - +14.8 (router, shift, FF)
+     -
+     -
+     -
+     - c0bf258
+     - `link epoch <link_epoch.rst>`__
+   * - R35
+     - pcs_top ECO
+     - bench on the patched RTL: 25 of 26, resets seed 5 fails
+     -
+     -
+     -
+     -
+     -
+     -
+     - 5c3e865
+     - `link epoch <link_epoch.rst>`__
+   * - R36
+     - pcs_top ECO
+     - whole sign-off with --record: 26 pass, bench and gatesim miss
+     - +34.1
+     - 0
+     - +10.2
+     -
+     - 0
+     - 9,672 cells
+     - 5c3e865
+     - `link epoch <link_epoch.rst>`__
 
 The scan shift simulation is recorded in `scan shift <scan_shift.rst>`__.
 

@@ -138,3 +138,56 @@ own reset only after four, a write at pointer 8 then reads as full, and the over
 lane. The fault is in the released lane, which passes the old phases only by chance, and the ECO
 does not touch the lanes. The run stays in as a listed miss (``signoff/pending``), and with it
 the coverage and mutant checks of the ECO top, which need every run to pass.
+
+Whole sign-off of the ECO top (R36)
+-----------------------------------
+
+The first whole run of ``signoff/pcs_top_link_epoch.toml`` (commit 5c3e865) was made with
+``--record``, so its figures are the record that later runs are held to::
+
+  PASS  equiv        6 of 6 items passed
+  PASS  frozen       7 of 7 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  goals        6 of 6 items passed
+  FAIL  gatesim      22 of 24 items passed
+  SIGNOFF FAIL pcs_top_link_epoch (not signed off): 26 passed; failed: gatesim;
+    open: bench, coverage, mutants; not applicable: antenna, rebuilt, faults, record
+
+The two gate-level runs that fail are the same ``resets`` run on the synthesized and the final
+netlist, with the same LANE_LOCKED miss, and are now listed in ``signoff/pending`` beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 top (R29)
+     - ECO top (R36)
+   * - Setup slack (ns)
+     - 0.0362
+     - 0.0341
+   * - Hold slack (ns)
+     - 0.0123
+     - 0.0102
+   * - Placed cells
+     - 70,132
+     - 70,185
+   * - Cell area (um2)
+     - 9,665
+     - 9,672
+   * - Power on the workload (mW)
+     - 163.7
+     - 163.1
+   * - Static IR drop, worse rail
+     - 1.68%
+     - 1.67%
+   * - Clock slew at TT (ps)
+     - 42.2
+     - 42.4
+
+The release 1.0 top itself was signed off again on this machine's rebuild of 7f306ca's code in
+the same session. All its timing figures equalled R29's, but four checks stopped at their time-out
+(``sdc``, ``exceptions``, ``clocks``, ``constrained``: "openroad had not finished after 60
+minutes") while other runs loaded the machine. Sign-off runs are started alone since.
