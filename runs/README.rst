@@ -493,6 +493,18 @@ it ran. The commit is the one whose files the run used.
      - 9,672 cells
      - 5c3e865
      - `link epoch <link_epoch.rst>`__
+   * - R37
+     - block
+     - make signoff on a clean checkout: lane and released top PASS, ECO top OPEN; own checks
+       cut short
+     - +34.1 (ECO top)
+     - 0
+     - +10.2 (ECO top)
+     -
+     - 0
+     - 9,672 cells (ECO top)
+     - db58b38
+     - `link epoch <link_epoch.rst>`__
 
 The scan shift simulation is recorded in `scan shift <scan_shift.rst>`__.
 

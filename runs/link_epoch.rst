@@ -191,3 +191,25 @@ The release 1.0 top itself was signed off again on this machine's rebuild of 7f3
 the same session. All its timing figures equalled R29's, but four checks stopped at their time-out
 (``sdc``, ``exceptions``, ``clocks``, ``constrained``: "openroad had not finished after 60
 minutes") while other runs loaded the machine. Sign-off runs are started alone since.
+
+``make signoff`` on a clean checkout (R37)
+------------------------------------------
+
+``make signoff`` ran on a fresh clone of db58b38, placed beside the locked limits, with an empty
+build folder and 8 threads. It rebuilt release 1.0 from the RTL, then the ECO, and the sign-off
+command gave::
+
+  SIGNOFF PASS pcs_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF OPEN pcs_top_link_epoch (not signed off): 27 passed; open: bench, coverage, mutants,
+    gatesim; not applicable: antenna, rebuilt, faults
+
+The lane's and the released top's figures equal R29's, and the ECO top's equal R36's, so its
+record check passed. Of the project's own checks on the ECO layout, the reference netlist's
+equivalence and the scan shift through all 52 chains passed, and the four-state ``resets`` run
+failed on the same LANE_LOCKED check as the bench. The session ended while the flat timing ran,
+so the block checks, shares, IR share, hand-off package, hand-off check and abstract check did
+not finish in R37. On the same ECO layout in the working tree (R34), scan shift, flat timing,
+Gray buses, clocks, shares, the hand-off package and the abstract check passed; the IR share and
+the hand-off check of release 1.1 were not run. ``signoff run --release`` was not run on any of
+the three configurations; the ECO top cannot pass it while its bench run is open.
