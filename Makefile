@@ -35,6 +35,10 @@ CHECK_LIBS := LIB_FILES="$(SLOW_LIBS)"
 LANE := $(BUILD_DIR)/pcs_lane
 TOP := $(BUILD_DIR)/pcs_top
 LANE_RESULTS := $(LANE)/results/asap7/pcs_lane/base
+# The routed lane and its views that the checks and the hand-off read. The top's own flow always
+# reads the released lane, and release 1.1 points these at the lane's ECO (flow/elastic_reset.mk).
+LANE_FINAL := $(LANE_RESULTS)
+LANE_VIEWS_FINAL = $(LANE_ROUTED_VIEWS)
 LANE_VIEW := $(LANE)/views/pcs_lane_slow.lib
 LANE_ABSTRACT := $(LANE)/views/pcs_lane.lef
 TOP_RESULTS := $(TOP)/results/asap7/pcs_top/base
@@ -357,17 +361,17 @@ $(TOP_GDS): $(ECO_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds flow/scripts/
 	$(PYTHON_EXE) flow/scripts/merge_block.py $(ECO_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds pcs_lane $@
 
 # SIGN-OFF
-# Release 1.0 from the RTL to GDS, the top's timing ECO included, then the functional ECO of
-# release 1.1 on that routed top. The sign-off command judges the lane, the released top and the
-# ECO top, and the project's own scripts run on the ECO layout (section RELEASE 1.1 CHECKS). Every
+# Release 1.0 from the RTL to GDS, the top's timing ECO included, then the functional ECOs of
+# release 1.1 on the routed lane and the routed top. The sign-off command judges the lane, the
+# released top, the ECO lane and the ECO top, and the project's own scripts run on the ECO layout (section RELEASE 1.1 CHECKS). Every
 # step runs even after an earlier one failed, the failures are listed at the end, and then the
 # target fails.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
-SIGNOFF_STEPS := signoff-lane signoff-top signoff-epoch epoch-reference-equiv scan-shift-epoch four-state-epoch \
+SIGNOFF_STEPS := signoff-lane signoff-top signoff-reset signoff-epoch epoch-reference-equiv scan-shift-epoch four-state-epoch \
   block-checks-epoch shares-epoch ir-share-epoch handoff-epoch handoff-check-epoch abstract-check-epoch
 
 .PHONY: signoff views gray-buses-epoch $(SIGNOFF_STEPS)
-signoff: views epoch-eco
+signoff: views reset-eco epoch-eco
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -389,6 +393,8 @@ scan-shift-final:
 # BLOCK CHECKS AND HAND-OFF
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/patched_source.mk
+include flow/elastic_reset.mk
 include flow/link_epoch.mk
 include flow/link_epoch_reference.mk
 
@@ -401,8 +407,14 @@ EPOCH_SETTINGS = TOP_FINAL=$(EPOCH_RESULTS) TOP_GDS=$(EPOCH_RESULTS)/pcs_top.gds
   TOP_LAYOUT=$(EPOCH_RESULTS)/6_final.odb TOP_VIEWS=$(EPOCH_DIR)/views_routed TOP_SHIFT_VIEWS=$(EPOCH_DIR)/views_shift \
   FLAT_DIR=$(EPOCH_DIR)/flat SHARES_DIR=$(EPOCH_DIR)/shares PIN_ORDERS=$(EPOCH_DIR)/pin_orders \
   HANDOFF_SDC=$(EPOCH_DIR)/handoff_sdc HANDOFF=$(EPOCH_DIR)/handoff HANDOFF_CHECK_DIR=$(EPOCH_DIR)/handoff_check \
-  SIGNOFF_DIR=$(EPOCH_SIGNOFF_DIR) TOP_IR_REPORT=$(SIGNOFF_DIR)/pcs_top_link_epoch/report.json
+  SIGNOFF_DIR=$(EPOCH_SIGNOFF_DIR) TOP_IR_REPORT=$(SIGNOFF_DIR)/pcs_top_link_epoch/report.json \
+  LANE_FINAL=$(RESET_RESULTS) ROUTED_LANE=$(RESET_RESULTS) SCAN_LANE_RESULTS=$(RESET_RESULTS) \
+  LANE_VIEWS_FINAL=$(RESET_VIEWS) LANE_SHIFT_VIEWS=$(RESET_SHIFT_VIEWS) \
+  LANE_IR_REPORT=$(SIGNOFF_DIR)/pcs_lane_elastic_reset/report.json
 epoch_make = $(MAKE) --no-print-directory $(EPOCH_SETTINGS) $(1)
+
+signoff-reset: epoch-source
+	signoff run signoff/pcs_lane_elastic_reset.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/pcs_lane_elastic_reset
 
 signoff-epoch: epoch-source epoch-reference
 	signoff run signoff/pcs_top_link_epoch.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/pcs_top_link_epoch
@@ -418,21 +430,26 @@ block-checks-epoch gray-buses-epoch shares-epoch ir-share-epoch handoff-epoch:
 
 handoff-check-epoch:
 	mkdir -p $(EPOCH_SIGNOFF_DIR)
-	ln -sfn ../../signoff/pcs_lane $(EPOCH_SIGNOFF_DIR)/pcs_lane
+	ln -sfn ../../signoff/pcs_lane_elastic_reset $(EPOCH_SIGNOFF_DIR)/pcs_lane
 	ln -sfn ../../signoff/pcs_top_link_epoch $(EPOCH_SIGNOFF_DIR)/pcs_top
 	$(call epoch_make,handoff-check)
 
-# The ECO top keeps the released abstract and pin order, so the chip's floorplan stays as it is.
-# ABSTRACT_CASE names a sed script in tests/cases that damages a copy of the ECO top's files,
-# and the target must then fail.
+# Both ECO levels keep the released abstracts and pin orders, so the chip's floorplan and the
+# top's lane sites stay as they are. ABSTRACT_CASE names a sed script in tests/cases that damages
+# a copy of the ECO levels' files, and the target must then fail.
 ABSTRACT_DIR = $(EPOCH_DIR)/abstract
-abstract-check-epoch: $(TOP_VIEWS)/pcs_top.lef $(PIN_ORDERS)/pcs_top_pins.txt
-	$(call epoch_make,$(EPOCH_DIR)/views_routed/pcs_top.lef $(EPOCH_DIR)/pin_orders/pcs_top_pins.txt)
+abstract-check-epoch: $(TOP_VIEWS)/pcs_top.lef $(PIN_ORDERS)/pcs_top_pins.txt $(LANE_ROUTED_VIEWS)/pcs_lane.lef $(PIN_ORDERS)/pcs_lane_pins.txt
+	$(call epoch_make,$(EPOCH_DIR)/views_routed/pcs_top.lef $(EPOCH_DIR)/pin_orders/pcs_top_pins.txt $(EPOCH_DIR)/pin_orders/pcs_lane_pins.txt)
+	$(MAKE) --no-print-directory $(RESET_VIEWS)/pcs_lane.lef
 	mkdir -p $(ABSTRACT_DIR)
 	sed -f $(or $(ABSTRACT_CASE),/dev/null) $(EPOCH_DIR)/views_routed/pcs_top.lef > $(ABSTRACT_DIR)/pcs_top.lef
 	sed -f $(or $(ABSTRACT_CASE),/dev/null) $(EPOCH_DIR)/pin_orders/pcs_top_pins.txt > $(ABSTRACT_DIR)/pcs_top_pins.txt
+	sed -f $(or $(ABSTRACT_CASE),/dev/null) $(RESET_VIEWS)/pcs_lane.lef > $(ABSTRACT_DIR)/pcs_lane.lef
+	sed -f $(or $(ABSTRACT_CASE),/dev/null) $(EPOCH_DIR)/pin_orders/pcs_lane_pins.txt > $(ABSTRACT_DIR)/pcs_lane_pins.txt
 	REFERENCE_LEF=$(TOP_VIEWS)/pcs_top.lef LEF=$(ABSTRACT_DIR)/pcs_top.lef \
 	  REFERENCE_PINS=$(PIN_ORDERS)/pcs_top_pins.txt PINS=$(ABSTRACT_DIR)/pcs_top_pins.txt tclsh scripts/compare_abstracts.tcl
+	REFERENCE_LEF=$(LANE_ROUTED_VIEWS)/pcs_lane.lef LEF=$(ABSTRACT_DIR)/pcs_lane.lef \
+	  REFERENCE_PINS=$(PIN_ORDERS)/pcs_lane_pins.txt PINS=$(ABSTRACT_DIR)/pcs_lane_pins.txt tclsh scripts/compare_abstracts.tcl
 
 # FOUR-STATE SIMULATION
 # Two bench runs in the four-state simulator, where unknown control outputs after reset and
@@ -453,6 +470,7 @@ four-state:
 SCAN_DIR ?= $(BUILD_DIR)/scan
 SCAN_STAGE ?= $(PLACED)
 SCAN_TOP_RESULTS ?= $(TOP_RESULTS)
+SCAN_LANE_RESULTS ?= $(LANE_RESULTS)
 SCAN_CELLS := $(SCAN_DIR)/cells.v
 SCAN_LANE_NETLIST := $(SCAN_DIR)/pcs_lane.v
 ifneq ($(SCAN_CROSSED),)
@@ -473,7 +491,7 @@ $(SCAN_CELLS): $(SLOW_LIBS)
 	TMPDIR=/tmp yosys -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
 	  > $(@D)/cells.log 2>&1 || (tail -5 $(@D)/cells.log; false)
 
-$(SCAN_DIR)/pcs_lane.v: $(LANE_RESULTS)/$(SCAN_STAGE).odb
+$(SCAN_DIR)/pcs_lane.v: $(SCAN_LANE_RESULTS)/$(SCAN_STAGE).odb
 	mkdir -p $(@D)
 	$(call layout_script,flow/scripts/write_netlist.tcl,ODB=$< DROP_PORTS= NETLIST=$@)
 
@@ -481,7 +499,7 @@ $(SCAN_DIR)/pcs_top.v: $(SCAN_TOP_RESULTS)/$(SCAN_STAGE).odb
 	mkdir -p $(@D)
 	$(call layout_script,flow/scripts/write_netlist.tcl,ODB=$< DROP_PORTS= NETLIST=$@)
 
-$(SCAN_DIR)/pcs_lane.chains: $(LANE_RESULTS)/$(SCAN_STAGE).odb scripts/scan_chains.tcl
+$(SCAN_DIR)/pcs_lane.chains: $(SCAN_LANE_RESULTS)/$(SCAN_STAGE).odb scripts/scan_chains.tcl
 	mkdir -p $(@D)
 	$(call layout_script,scripts/scan_chains.tcl,ODB=$< REPORT=$(SCAN_DIR)/pcs_lane_chains.txt CHAINS=$@)
 	grep -h "^Scan" $(BUILD_DIR)/scan_chains.tcl.log
@@ -490,7 +508,7 @@ $(SCAN_DIR)/pcs_block.chains: $(SCAN_TOP_RESULTS)/$(SCAN_STAGE).odb $(SCAN_DIR)/
 	$(call layout_script,scripts/scan_chains.tcl,ODB=$< LANE_CHAINS=$(SCAN_DIR)/pcs_lane.chains REPORT=$(SCAN_DIR)/pcs_top_chains.txt CHAINS=$@)
 	grep -h "^Scan" $(BUILD_DIR)/scan_chains.tcl.log
 
-$(SCAN_DIR)/pcs_lane_crossed.v: $(LANE_RESULTS)/$(SCAN_STAGE).odb $(SCAN_DIR)/pcs_lane.chains scripts/scan_cross_links.tcl
+$(SCAN_DIR)/pcs_lane_crossed.v: $(SCAN_LANE_RESULTS)/$(SCAN_STAGE).odb $(SCAN_DIR)/pcs_lane.chains scripts/scan_cross_links.tcl
 	$(call layout_script,scripts/scan_cross_links.tcl,ODB=$< LISTING=$(SCAN_DIR)/pcs_lane_chains.txt LINKS="$(SCAN_CROSSED)" NETLIST=$@)
 	grep -h "^Scan links" $(BUILD_DIR)/scan_cross_links.tcl.log
 

@@ -11,17 +11,17 @@ TOP_VIEW_SETTINGS = DESIGN=pcs_top ODB=$(TOP_FINAL)/6_final.odb SPEF=$(TOP_FINAL
 .PHONY: top-views
 top-views: $(TOP_VIEWS)/pcs_top_slow.lib $(TOP_VIEWS)/pcs_top_typical.lib $(TOP_VIEWS)/pcs_top_fast.lib
 
-$(TOP_VIEWS)/pcs_top_slow.lib $(TOP_VIEWS)/pcs_top.lef &: $(TOP_VIEW_INPUTS) $(LANE_ROUTED_VIEWS)/pcs_lane_slow.lib
+$(TOP_VIEWS)/pcs_top_slow.lib $(TOP_VIEWS)/pcs_top.lef &: $(TOP_VIEW_INPUTS) $(LANE_VIEWS_FINAL)/pcs_lane_slow.lib
 	mkdir -p $(@D)
-	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(SLOW_LIBS) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/pcs_lane_slow.lib" CORNER_NAME=slow $(TOP_VIEW_SETTINGS) LEF=$(TOP_VIEWS)/pcs_top.lef)
+	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(SLOW_LIBS) $(SRAM_LIB) $(LANE_VIEWS_FINAL)/pcs_lane_slow.lib" CORNER_NAME=slow $(TOP_VIEW_SETTINGS) LEF=$(TOP_VIEWS)/pcs_top.lef)
 
-$(TOP_VIEWS)/pcs_top_typical.lib: $(TOP_VIEW_INPUTS) $(LANE_ROUTED_VIEWS)/pcs_lane_typical.lib
+$(TOP_VIEWS)/pcs_top_typical.lib: $(TOP_VIEW_INPUTS) $(LANE_VIEWS_FINAL)/pcs_lane_typical.lib
 	mkdir -p $(@D)
-	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(TYPICAL_LIBS) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/pcs_lane_typical.lib" CORNER_NAME=typical $(TOP_VIEW_SETTINGS))
+	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(TYPICAL_LIBS) $(SRAM_LIB) $(LANE_VIEWS_FINAL)/pcs_lane_typical.lib" CORNER_NAME=typical $(TOP_VIEW_SETTINGS))
 
-$(TOP_VIEWS)/pcs_top_fast.lib: $(TOP_VIEW_INPUTS) $(LANE_ROUTED_VIEWS)/pcs_lane_fast.lib
+$(TOP_VIEWS)/pcs_top_fast.lib: $(TOP_VIEW_INPUTS) $(LANE_VIEWS_FINAL)/pcs_lane_fast.lib
 	mkdir -p $(@D)
-	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(FAST_LIBS) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/pcs_lane_fast.lib" CORNER_NAME=fast $(TOP_VIEW_SETTINGS))
+	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(FAST_LIBS) $(SRAM_LIB) $(LANE_VIEWS_FINAL)/pcs_lane_fast.lib" CORNER_NAME=fast $(TOP_VIEW_SETTINGS))
 
 # SHARES
 # SLVT share at each level and over the whole block, and each level's utilization and outline
@@ -29,10 +29,10 @@ $(TOP_VIEWS)/pcs_top_fast.lib: $(TOP_VIEW_INPUTS) $(LANE_ROUTED_VIEWS)/pcs_lane_
 # with the lane's own figures. A bad input is given on the command line (LANE_LAYOUT=file.def),
 # and a DEF is read with the kit's LEFs, the SLVT cells' among them.
 SHARES_DIR := $(BUILD_DIR)/shares
-LANE_LAYOUT := $(LANE_RESULTS)/6_final.odb
+LANE_LAYOUT := $(LANE_FINAL)/6_final.odb
 TOP_LAYOUT := $(TOP_FINAL)/6_final.odb
 SHARE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SRAM_LEF) \
-  $(LANE_ROUTED_VIEWS)/pcs_lane.lef
+  $(LANE_VIEWS_FINAL)/pcs_lane.lef
 SLVT_LIMIT := 35 # percent of the cells, the specification's limit
 
 .PHONY: shares ir-share pin-orders handoff
@@ -60,7 +60,7 @@ PIN_ORDERS := $(BUILD_DIR)/pin_orders
 
 pin-orders: $(PIN_ORDERS)/pcs_lane_pins.txt $(PIN_ORDERS)/pcs_top_pins.txt
 
-$(PIN_ORDERS)/pcs_lane_pins.txt: $(LANE_RESULTS)/6_final.odb scripts/write_pin_order.tcl
+$(PIN_ORDERS)/pcs_lane_pins.txt: $(LANE_FINAL)/6_final.odb scripts/write_pin_order.tcl
 	mkdir -p $(@D)
 	$(call layout_script,scripts/write_pin_order.tcl,LAYOUT=$< REPORT=$@)
 
@@ -74,11 +74,11 @@ $(PIN_ORDERS)/pcs_top_pins.txt: $(TOP_FINAL)/6_final.odb scripts/write_pin_order
 # scan_clk arc kept. The top's shift views are written against the lane's shift views.
 LANE_SHIFT_VIEWS := $(LANE)/views_shift
 TOP_SHIFT_VIEWS := $(TOP)/views_shift
-LANE_SHIFT_SETTINGS = DESIGN=pcs_lane VIEW_MODE=shift ODB=$(LANE_RESULTS)/6_final.odb SPEF=$(LANE_RESULTS)/6_final.spef \
+LANE_SHIFT_SETTINGS = DESIGN=pcs_lane VIEW_MODE=shift ODB=$(LANE_FINAL)/6_final.odb SPEF=$(LANE_FINAL)/6_final.spef \
   SDC=constraints/pcs_lane_views_shift.sdc LIBERTY=$@
 TOP_SHIFT_SETTINGS = DESIGN=pcs_top VIEW_MODE=shift ODB=$(TOP_FINAL)/6_final.odb SPEF=$(TOP_FINAL)/6_final.spef \
   SDC=constraints/pcs_top_views_shift.sdc LIBERTY=$@
-LANE_SHIFT_INPUTS := $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef constraints/pcs_lane_views_shift.sdc \
+LANE_SHIFT_INPUTS := $(LANE_FINAL)/6_final.odb $(LANE_FINAL)/6_final.spef constraints/pcs_lane_views_shift.sdc \
   constraints/pcs_lane_shift.sdc $(SHARED_SDC) flow/scripts/write_views.tcl
 TOP_SHIFT_INPUTS := $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef constraints/pcs_top_views_shift.sdc \
   constraints/pcs_top_shift.sdc $(SHARED_SDC) flow/scripts/write_views.tcl
@@ -130,19 +130,19 @@ stem_corner = $(word 2,$(subst _, ,$*))
 .PHONY: handoff-sdc
 handoff-sdc: $(call handoff_sdc_files,pcs_lane) $(call handoff_sdc_files,pcs_top)
 
-$(HANDOFF_SDC)/pcs_lane_%.sdc: $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef constraints/pcs_lane_func.sdc \
+$(HANDOFF_SDC)/pcs_lane_%.sdc: $(LANE_FINAL)/6_final.odb $(LANE_FINAL)/6_final.spef constraints/pcs_lane_func.sdc \
   constraints/pcs_lane_shift.sdc constraints/pcs_lane_crossings.tcl $(SHARED_SDC) scripts/write_handoff_sdc.tcl
 	mkdir -p $(@D)
 	$(call layout_script,scripts/write_handoff_sdc.tcl,LIB_FILES="$(CORNER_LIBS_$(stem_corner))" \
-	  ODB=$(LANE_RESULTS)/6_final.odb SPEF=$(LANE_RESULTS)/6_final.spef SDC=constraints/pcs_lane_$(stem_mode).sdc \
+	  ODB=$(LANE_FINAL)/6_final.odb SPEF=$(LANE_FINAL)/6_final.spef SDC=constraints/pcs_lane_$(stem_mode).sdc \
 	  MODE=$(stem_mode) CORNER_NAME=$(stem_corner) HANDOFF_SDC=$@)
 
 $(HANDOFF_SDC)/pcs_top_%.sdc: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef constraints/pcs_top_func.sdc \
   constraints/pcs_top_shift.sdc constraints/pcs_top_crossings.tcl $(SHARED_SDC) scripts/write_handoff_sdc.tcl \
-  $(foreach corner,$(HANDOFF_CORNERS),$(LANE_ROUTED_VIEWS)/pcs_lane_$(corner).lib)
+  $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS_FINAL)/pcs_lane_$(corner).lib)
 	mkdir -p $(@D)
 	$(call layout_script,scripts/write_handoff_sdc.tcl,LIB_FILES="$(CORNER_LIBS_$(stem_corner)) $(SRAM_LIB) \
-	  $(LANE_ROUTED_VIEWS)/pcs_lane_$(stem_corner).lib" ODB=$(TOP_FINAL)/6_final.odb SPEF=$(TOP_FINAL)/6_final.spef \
+	  $(LANE_VIEWS_FINAL)/pcs_lane_$(stem_corner).lib" ODB=$(TOP_FINAL)/6_final.odb SPEF=$(TOP_FINAL)/6_final.spef \
 	  SDC=constraints/pcs_top_$(stem_mode).sdc MODE=$(stem_mode) CORNER_NAME=$(stem_corner) HANDOFF_SDC=$@)
 
 # HAND-OFF
@@ -151,8 +151,8 @@ $(HANDOFF_SDC)/pcs_top_%.sdc: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef
 # covers the whole block and stands beside the two folders.
 HANDOFF := $(BUILD_DIR)/handoff
 GRAY_REPORT := $(FLAT_DIR)/gray_buses.txt
-LANE_HANDOFF := $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef \
-  $(LANE_ROUTED_VIEWS)/pcs_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE_ROUTED_VIEWS)/pcs_lane_$(corner).lib \
+LANE_HANDOFF := $(LANE_FINAL)/6_final.gds $(LANE_FINAL)/6_final.v $(LANE_FINAL)/6_final.spef \
+  $(LANE_VIEWS_FINAL)/pcs_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS_FINAL)/pcs_lane_$(corner).lib \
   $(LANE_SHIFT_VIEWS)/pcs_lane_shift_$(corner).lib) $(call handoff_sdc_files,pcs_lane)
 TOP_HANDOFF := $(TOP_GDS) $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TOP_VIEWS)/pcs_top.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/pcs_top_$(corner).lib $(TOP_SHIFT_VIEWS)/pcs_top_shift_$(corner).lib) \
@@ -171,7 +171,7 @@ endef
 
 handoff: $(LANE_HANDOFF) $(TOP_HANDOFF) pin-orders $(GRAY_REPORT) scripts/check_package.tcl
 	rm -rf $(HANDOFF)
-	$(call collect,pcs_lane,$(LANE_RESULTS),$(LANE_ROUTED_VIEWS),$(LANE_SHIFT_VIEWS),$(LANE_RESULTS)/6_final.gds)
+	$(call collect,pcs_lane,$(LANE_FINAL),$(LANE_VIEWS_FINAL),$(LANE_SHIFT_VIEWS),$(LANE_FINAL)/6_final.gds)
 	$(call collect,pcs_top,$(TOP_FINAL),$(TOP_VIEWS),$(TOP_SHIFT_VIEWS),$(TOP_GDS))
 	cp $(GRAY_REPORT) $(HANDOFF)/gray_buses.txt
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS

@@ -1,20 +1,4 @@
-# RELEASE 1.1: LINK EPOCH ECO
-# Release 1.0 stays as built above. The patches under eco/link_epoch are applied to a copy of
-# rtl/ and tb/ in the build folder, with a design description that names the copy, and the
-# top's ECO starts from the released routed top.
-EPOCH_DIR := $(BUILD_DIR)/link_epoch
-EPOCH_SOURCE := $(EPOCH_DIR)/source
-EPOCH_PATCHES := $(wildcard eco/link_epoch/*.patch)
-
-.PHONY: epoch-source
-epoch-source: $(EPOCH_SOURCE)/design.json
-
-$(EPOCH_SOURCE)/design.json: design.json $(EPOCH_PATCHES) $(wildcard rtl/*/*.v) $(wildcard tb/*.sv tb/*/*.v) scripts/patch_design.py eco/link_epoch/bench_runs.txt
-	rm -rf $(EPOCH_SOURCE)
-	mkdir -p $(EPOCH_SOURCE)
-	cp -r rtl tb $(EPOCH_SOURCE)/
-	for patch in $(EPOCH_PATCHES); do patch -d $(EPOCH_SOURCE) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; done
-	python3 scripts/patch_design.py design.json $(EPOCH_SOURCE) eco/link_epoch/bench_runs.txt > $@
+# RELEASE 1.1: LINK EPOCH ECO OF THE TOP
 
 # SYNTHESIS OF THE PATCHED TOP
 # The same script and settings as the released top, on the patched copy. Its registers carry
@@ -25,7 +9,7 @@ EPOCH_SYNTH := $(EPOCH_DIR)/synth/pcs_top.v
 .PHONY: epoch-synth
 epoch-synth: $(EPOCH_SYNTH)
 
-$(EPOCH_SYNTH): $(EPOCH_SOURCE)/design.json $(TOP_SDC) constraints/pcs_top_crossings.tcl $(SHARED_SDC) tools/synthesize.tcl $(LANE_VIEW)
+$(EPOCH_SYNTH): $(EPOCH_TOP_RTL) $(TOP_SDC) constraints/pcs_top_crossings.tcl $(SHARED_SDC) tools/synthesize.tcl $(LANE_VIEW)
 	$(call synthesize,pcs_top,$(EPOCH_TOP_RTL),$(TOP_SDC),$(EPOCH_DIR)/synth,pcs_lane,$(SRAM_LIB) $(LANE_VIEW),$(SRAM_LEF) $(LANE_ABSTRACT))
 
 # ECO OF THE ROUTED TOP
@@ -52,15 +36,20 @@ $(EPOCH_ECO)/patch.txt: $(EPOCH_ECO)/released.v $(TOP)/synth/pcs_top.v $(EPOCH_S
 	mv $@.new $@
 	cat $(EPOCH_ECO)/eco_cones.log
 
-$(EPOCH_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(EPOCH_ECO)/patch.txt flow/link_epoch/apply_patch.tcl
+# The top's ECO and its final report time the lanes by the views of the lane's ECO, and its GDS
+# holds the lane's ECO layout.
+EPOCH_LANE_VIEWS := $(RESET_VIEWS)/pcs_lane_slow.lib $(RESET_VIEWS)/pcs_lane_fast.lib
+EPOCH_ECO_SETTINGS := $(subst $(LANE_ROUTED_VIEWS)/,$(RESET_VIEWS)/,$(ECO_SETTINGS))
+
+$(EPOCH_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(EPOCH_ECO)/patch.txt flow/link_epoch/apply_patch.tcl $(EPOCH_LANE_VIEWS)
 	mkdir -p $(@D)
 	rm -f $(@D)/*
-	$(call layout_script,flow/link_epoch/apply_patch.tcl,$(ECO_SETTINGS) ECO_REPORTS=$(EPOCH_RESULTS) EPOCH_PATCH=$(EPOCH_ECO)/patch.txt ECO_INPUT=$< ECO_OUTPUT=$@)
+	$(call layout_script,flow/link_epoch/apply_patch.tcl,$(EPOCH_ECO_SETTINGS) ECO_REPORTS=$(EPOCH_RESULTS) ECO_PATCH=$(EPOCH_ECO)/patch.txt ECO_TOP_LAYER=M7 ECO_INPUT=$< ECO_OUTPUT=$@)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
 	grep -h "^ECO" $(BUILD_DIR)/apply_patch.tcl.log
 
 $(EPOCH_RESULTS)/6_final.odb: $(EPOCH_RESULTS)/6_1_fill.odb
-	$(call layout,pcs_top,do-6_report do-gds,BACK_END=1 FLOW_VARIANT=link_epoch $(TOP_SETTINGS) $(TOP_BACK_END_SETTINGS))
+	$(call layout,pcs_top,do-6_report do-gds,BACK_END=1 FLOW_VARIANT=link_epoch $(TOP_SETTINGS) $(TOP_BACK_END_SETTINGS) LANE_ROUTED_VIEWS=$(RESET_VIEWS))
 
-$(EPOCH_RESULTS)/pcs_top.gds: $(EPOCH_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds flow/scripts/merge_block.py
-	$(PYTHON_EXE) flow/scripts/merge_block.py $(EPOCH_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds pcs_lane $@
+$(EPOCH_RESULTS)/pcs_top.gds: $(EPOCH_RESULTS)/6_final.odb $(RESET_RESULTS)/6_final.gds flow/scripts/merge_block.py
+	$(PYTHON_EXE) flow/scripts/merge_block.py $(EPOCH_RESULTS)/6_final.gds $(RESET_RESULTS)/6_final.gds pcs_lane $@

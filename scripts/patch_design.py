@@ -8,7 +8,9 @@ design_file, source_dir, runs_file = sys.argv[1:4]
 design = json.load(open(design_file))
 
 def moved(path):
-    return f"{source_dir}/{path}" if path.startswith(("rtl/", "tb/")) else path
+    if path is None or not path.startswith(("rtl/", "tb/")):
+        return path
+    return f"{source_dir}/{path}"
 
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]

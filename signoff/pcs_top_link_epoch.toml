@@ -4,8 +4,6 @@ related_clocks = [["core_clk", "cfg_clk"]]
 
 [vars]
 build = "build"
-# The lane views of the routed lane, or of the placed lane for an early run
-lane_views = "views_routed"
 
 [files]
 synth = "$build/link_epoch/reference/pcs_top.v"
@@ -71,12 +69,13 @@ output_ns = [0.0, 1.0]
 [[macro]]
 name = "fakeram_256x128"
 
+# The lanes of release 1.1 are the lane's ECO, judged by its own sign-off.
 [[macro]]
 name = "pcs_lane"
-lef = "$build/pcs_lane/$lane_views/pcs_lane.lef"
-gds = "$build/pcs_lane/results/asap7/pcs_lane/base/6_final.gds"
-lib = { slow = "$build/pcs_lane/$lane_views/pcs_lane_slow.lib", typical = "$build/pcs_lane/$lane_views/pcs_lane_typical.lib", fast = "$build/pcs_lane/$lane_views/pcs_lane_fast.lib" }
-report = "$build/signoff/pcs_lane/report.json"
+lef = "$build/elastic_reset/views_routed/pcs_lane.lef"
+gds = "$build/pcs_lane/results/asap7/pcs_lane/elastic_reset/6_final.gds"
+lib = { slow = "$build/elastic_reset/views_routed/pcs_lane_slow.lib", typical = "$build/elastic_reset/views_routed/pcs_lane_typical.lib", fast = "$build/elastic_reset/views_routed/pcs_lane_fast.lib" }
+report = "$build/signoff/pcs_lane_elastic_reset/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -68,7 +68,7 @@ foreach net [$block getNets] {
 
 # PATCH LIST
 set patch_lines {}
-set channel [open $::env(EPOCH_PATCH)]
+set channel [open $::env(ECO_PATCH)]
 foreach line [split [read $channel] "\n"] {
   if {$line ne ""} { lappend patch_lines $line }
 }
@@ -128,6 +128,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 timing_figures released
 
 remove_fillers
+set_routing_layers -signal M2-$::env(ECO_TOP_LAYER)
 global_route -start_incremental
 
 # NEW CELLS
@@ -434,7 +435,7 @@ proc route_changes {nets} {
   }
   puts "ECO: [llength $held] routed nets held, $free nets over new cells left free"
 
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1 \
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $::env(ECO_TOP_LAYER) -droute_end_iter 64 -verbose 1 \
     -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt
 
   foreach pair $held {
