@@ -367,11 +367,13 @@ $(TOP_GDS): $(ECO_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds flow/scripts/
 # step runs even after an earlier one failed, the failures are listed at the end, and then the
 # target fails.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
+# SIGNOFF_FLAGS=--release runs each level's sign-off under the release bars.
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-lane signoff-top signoff-reset signoff-epoch epoch-reference-equiv scan-shift-epoch four-state-epoch \
   block-checks-epoch shares-epoch ir-share-epoch handoff-epoch handoff-check-epoch abstract-check-epoch
 
 .PHONY: signoff views gray-buses-epoch $(SIGNOFF_STEPS)
-signoff: views reset-eco epoch-eco
+signoff: views reset-eco reset-views epoch-eco
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -382,10 +384,10 @@ signoff: views reset-eco epoch-eco
 views: route-lane lane-routed-views route-top eco-top $(TOP_GDS) top-views
 
 signoff-lane:
-	signoff run signoff/pcs_lane.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/pcs_lane
+	signoff run signoff/pcs_lane.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/pcs_lane $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/pcs_top.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/pcs_top
+	signoff run signoff/pcs_top.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/pcs_top $(SIGNOFF_FLAGS)
 
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final SCAN_TOP_RESULTS=$(TOP_FINAL) SCAN_DIR=$(BUILD_DIR)/scan_final
@@ -414,10 +416,10 @@ EPOCH_SETTINGS = TOP_FINAL=$(EPOCH_RESULTS) TOP_GDS=$(EPOCH_RESULTS)/pcs_top.gds
 epoch_make = $(MAKE) --no-print-directory $(EPOCH_SETTINGS) $(1)
 
 signoff-reset: epoch-source
-	signoff run signoff/pcs_lane_elastic_reset.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/pcs_lane_elastic_reset
+	signoff run signoff/pcs_lane_elastic_reset.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/pcs_lane_elastic_reset $(SIGNOFF_FLAGS)
 
 signoff-epoch: epoch-source epoch-reference
-	signoff run signoff/pcs_top_link_epoch.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/pcs_top_link_epoch
+	signoff run signoff/pcs_top_link_epoch.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/pcs_top_link_epoch $(SIGNOFF_FLAGS)
 
 scan-shift-epoch:
 	$(call epoch_make,scan-shift SCAN_STAGE=6_final SCAN_TOP_RESULTS=$(EPOCH_RESULTS) SCAN_DIR=$(EPOCH_DIR)/scan_final)

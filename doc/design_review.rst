@@ -320,9 +320,9 @@ cases that were checked and hold.
        overflow and unlocks the lane (LANE_LOCKED 0x60 30 cycles after the reset). Release 1.0's
        lane has the fault and passes only at the bench's old phases
      - serious
-     - Open. The fix belongs in the lane's elastic buffer, which this ECO does not touch; the
-       failing check stays in the bench as a listed miss
-     - Run ``resets`` on the patched RTL (fails); ``signoff/pending``
+     - Fixed in the lane's ECO of release 1.1 (rows ER16 to ER21)
+     - Run ``resets`` and its step ``core_reset_phases`` on the patched RTL; sign-off of the ECO
+       lane
    * - ER10
      - The quiet time's requirement on the line's round trip had no number
      - moderate
@@ -358,3 +358,65 @@ cases that were checked and hold.
      - sound
      - None needed
      - Latency assertions in every bench run; sign-off timing of the ECO top
+
+The lane's change, which gates the elastic buffer's overflow flag with the write side's copy of
+the read side's reset, was reviewed once by a reader who had no part in it and was given the
+specification and the patch. The reader ran the released and the patched buffer and tx FIFO in
+a unit testbench of their own over every write pointer value, rx phase and ppm offset, and ran
+the bench on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER16
+     - A core reset alone asserted while the write pointer is at 3 to 6: the cleared read
+       pointer reaches the write side as the pointer reaches 8, the buffer reads as full and the
+       released lane raises overflow and relocks (396 of 5,400 unit cases)
+     - serious
+     - The patch; no overflow in any case
+     - Step ``core_reset_phases`` of run ``resets`` (fails on the released lane); sign-off of the
+       ECO lane
+   * - ER17
+     - A core reset alone whose release falls as a marker word reaches the lanes: the lanes'
+       write sides restart at their own rx phases, some take the marker and others miss it, the
+       deskew FIFOs fill and DESKEW_HUNTS reads 1, and the alignment comes one marker period
+       later (``resets`` seed 13)
+     - minor
+     - The count is a failed release while every lane is ready, as the counter is defined. The
+       specification now states the outcome of 0 or 1, and the bench accepts 1 only when a
+       lane's marker reached its pins at the third or fourth rx_clk edge after the release. A one-time mask of the first failed release was
+       considered and not taken, since it needs a second change of the top
+     - Step ``core_reset_phases``; run ``resets`` at seed 13
+   * - ER18
+     - The reset clears the read pointer in one step from any value to 0, so the write side's
+       synchronizer can capture a mix of old and new bits
+     - sound
+     - None needed. The flag is gated from the fall of the read reset's ``reset_sync``, before
+       any bit of the cleared pointer can arrive, and the write side's own reset follows within
+       four rx cycles
+     - Unit cases with the pointer clear captured half-way
+   * - ER19
+     - A real overflow during a core reset is hidden for at most four rx cycles, while the read
+       side is in reset and every word is discarded anyway; outside a read reset it is reported
+       as before
+     - sound
+     - None needed
+     - Run ``lanes`` (elastic buffer overflow at an rx_clk of 0.8 ns)
+   * - ER20
+     - rx reset alone, core and rx resets overlapping in either order, cfg reset alone, scan
+       mode (the gate is held open), the 50 ns minimum length
+     - sound
+     - None needed
+     - Runs ``resets``, ``lanes``, ``reset_start``; scan shift simulation
+   * - ER21
+     - tx FIFO at a tx reset alone: the core side sees the cleared read pointer one or two cycles
+       before its own reset, which affects only the near-full flag and entries never read
+     - sound
+     - None needed
+     - Run ``resets`` (tx reset alone in mid-traffic)

@@ -239,10 +239,11 @@ bus report of the whole block stands beside the two folders.
 Changes in release 1.1
 ----------------------
 
-Release 1.1 is a functional ECO of the routed top of release 1.0. The lanes and the SRAMs are
-the same, and so are the top's outline, pins, LEF and pin order (``make abstract-check-epoch``
-compares them line by line). ``make handoff-epoch`` builds its package into
-``build/link_epoch/handoff`` with the same files as release 1.0.
+Release 1.1 is made of two functional ECOs on the routed databases of release 1.0: one of the
+top, for the link epoch, and one of the lane, for the elastic buffer's overflow at a core reset
+alone. The SRAMs are the same, and so are the outlines, pins, LEFs and pin orders of both levels
+(``make abstract-check-epoch`` compares them line by line). ``make handoff-epoch`` builds the
+package into ``build/link_epoch/handoff`` with the same files as release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -257,8 +258,12 @@ compares them line by line). ``make handoff-epoch`` builds its package into
    * - Link start
      - a restart in INIT keeps the epoch; a cold start sets it to 0 and starts a quiet time of
        1,023 ``core_clk`` cycles; the link comes up that much later after power-on
+   * - Lanes
+     - a core reset alone no longer makes a lane raise a false overflow, hunt and relock; the
+       lane's flags and counters are otherwise unchanged
    * - Cells
-     - 74 added (10 of them flops off the scan chains), 21 removed, none moved
+     - top: 74 added (10 of them flops off the scan chains), 21 removed, none moved; lane: one
+       gate added and one removed in each lane, none moved
    * - Timing views
      - written again from the ECO layout; the top's worst func setup at SS is 27.5 ps against
        29.8 ps in release 1.0 (flat timing of the whole block, 28.5 ps), all else within a few
@@ -277,8 +282,5 @@ Estimated or not checked
 * Release 1.0 tops keep the epoch wrap (four link restarts in a row, each with every INIT lost)
   and have no quiet time, also when the far end is a release 1.1 top. A mixed link was not
   model-checked.
-* A core reset alone can make a lane's elastic buffer report an overflow, because its read
-  pointer is cleared before its write side's reset arrives. The lane then relocks and the link
-  starts later. The fault is in the released lane, which release 1.1 does not change, and the
-  bench's ``resets`` run fails on it.
+* Release 1.0 lanes can report a false overflow at a core reset alone, and then relock.
 * The line's round trip against the quiet time is the integrator's to check.

@@ -44,6 +44,11 @@ domain is in reset, no port behind it accepts a transfer:
 * ``pt_out_valid`` and ``pt_out_data`` are not reset. The pass-through keeps its latency of
   exactly 2 cycles through a core reset, because it carries another port group's traffic.
 
+A core reset alone leaves the receive side of every lane running. In release 1.1 every lane
+stays locked through it, so STATUS reads LANE_LOCKED = 0xFF once the release has reached the
+register port. In release 1.0 a lane could report an overflow at the reset, hunt and relock, so
+LANE_LOCKED could read less than 0xFF for some microseconds after it.
+
 Flit streams
 ------------
 

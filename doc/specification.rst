@@ -341,6 +341,13 @@ three write-clock cycles after the reset and needs two more read edges to be see
 side has therefore stopped before the pointer returns to zero, as long as the read period is
 at most three write periods (here at most 1.2047 ns against 3 x 0.9411 ns).
 
+A reset of the read side alone works the other way round. The read pointer is cleared first,
+and the write side sees the cleared pointer through its synchronizer about four write cycles
+before its own reset arrives. In the elastic buffer a write pointer of 8 then reads as full. The
+write side therefore raises no overflow once its ``reset_sync`` of the read side's reset has
+asserted, which happens at once, so a core reset alone leaves every lane locked. Release 1.0
+lanes raised the overflow in that window, and such a lane hunted and relocked after the reset.
+
 Deskew depth and tolerated skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -416,6 +423,14 @@ lane is unlocked or in reset, all lanes are held flushed until it is ready.
 DESKEW_HUNTS counts each fault that starts a hunt: one for a fault while aligned, and one for
 each failed release while all lanes are ready (a full FIFO or unequal counts). Waiting for a lane
 to lock is not counted again, and the first alignment after a core reset is not counted.
+
+A core reset alone adds 0, or 1 when a lane's marker reaches its pins at the third or fourth
+rising edge of its ``rx_clk`` after ``core_rst_n`` rises. The release takes two to four of those
+edges to pass the top's reset synchronizer and pipe, and each lane's elastic buffer starts writing
+six of its own edges later, so a marker in that window is written by some lanes and missed by
+others. The lanes that took it then wait for the others' next marker, their deskew FIFOs fill,
+and that failed release is counted like any other. The alignment then comes one marker period
+later.
 
 A single lane's loss of lock or rx reset adds exactly 1 when no other lane's markers arrive more
 than one word ahead of that lane's, and exactly 2 when another lane's markers arrive two words
@@ -569,7 +584,8 @@ reading before the write pointer can return to zero.
        the rx sides of the elastic buffers are reset. The tx start drops, so the line sends
        zeros and the far end loses lock. After release the port starts the link from INIT.
        ``tx_flit_ready`` and ``rx_flit_valid`` are low. The registers and the pass-through
-       are not affected.
+       are not affected, and every lane keeps its block lock. In release 1.0 a lane could
+       relock (section Asynchronous FIFOs).
    * - ``cfg_rst_n``
      - The registers return to their defaults. The lanes see themselves disabled during the
        reset, so the link goes down and comes back. The protocol state is kept, so data flits

@@ -505,6 +505,39 @@ it ran. The commit is the one whose files the run used.
      - 9,672 cells (ECO top)
      - db58b38
      - `link epoch <link_epoch.rst>`__
+   * - R38
+     - pcs_top ECO
+     - bench on the patched RTL with the lane's fix: every run passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - 3f3f7d5 + lane patch
+     - `elastic reset <elastic_reset.rst>`__
+   * - R39
+     - pcs_lane ECO
+     - lane ECO and its whole sign-off: 28 pass, record missing
+     - +21.6
+     - 0
+     - +9.3
+     -
+     - 0
+     - 2,666
+     - b8c3395
+     - `elastic reset <elastic_reset.rst>`__
+   * - R40
+     - pcs_lane ECO
+     - whole sign-off with --record: SIGNOFF PASS
+     - +21.6
+     - 0
+     - +9.3
+     -
+     - 0
+     - 2,666
+     - b8c3395
+     - `elastic reset <elastic_reset.rst>`__
 
 The scan shift simulation is recorded in `scan shift <scan_shift.rst>`__.
 

@@ -14,6 +14,21 @@ pcs_lane,setup_slack_ns,0.022588
 pcs_lane,synth_cells,9871
 pcs_lane,timed_endpoints,18592
 pcs_lane,wire_length_um,80914.2
+pcs_lane_elastic_reset,bench_flit_cycles,2
+pcs_lane_elastic_reset,bench_line_gbps,396.7
+pcs_lane_elastic_reset,cell_area_um2,2665.85
+pcs_lane_elastic_reset,core_area_um2,3969.41
+pcs_lane_elastic_reset,die_area_um2,4146.99
+pcs_lane_elastic_reset,excepted_endpoints,9705
+pcs_lane_elastic_reset,exceptions,23
+pcs_lane_elastic_reset,hold_slack_ns,0.009304
+pcs_lane_elastic_reset,max_delays_ns,0.8
+pcs_lane_elastic_reset,period_ns,0.9411
+pcs_lane_elastic_reset,power_mw,5.36367
+pcs_lane_elastic_reset,setup_slack_ns,0.021634
+pcs_lane_elastic_reset,synth_cells,9868
+pcs_lane_elastic_reset,timed_endpoints,18592
+pcs_lane_elastic_reset,wire_length_um,80935.4
 pcs_top,bench_flit_cycles,2
 pcs_top,bench_line_gbps,397.1
 pcs_top,cell_area_um2,9665.02
