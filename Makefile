@@ -308,7 +308,7 @@ ROUTED_VIEW_SETTINGS = DESIGN=pcs_lane ODB=$< SPEF=$(LANE_RESULTS)/6_final.spef 
 
 $(LANE_ROUTED_VIEWS)/pcs_lane_slow.lib $(LANE_ROUTED_VIEWS)/pcs_lane.lef: $(ROUTED_VIEW_INPUTS)
 	mkdir -p $(@D)
-	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(SLOW_LIBS)" CORNER_NAME=slow $(ROUTED_VIEW_SETTINGS) LEF=$(LANE_ROUTED_VIEWS)/pcs_lane.lef)
+	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(SLOW_LIBS)" CORNER_NAME=slow $(ROUTED_VIEW_SETTINGS) LIBERTY=$(LANE_ROUTED_VIEWS)/pcs_lane_slow.lib LEF=$(LANE_ROUTED_VIEWS)/pcs_lane.lef)
 
 $(LANE_ROUTED_VIEWS)/pcs_lane_typical.lib: $(ROUTED_VIEW_INPUTS)
 	mkdir -p $(@D)

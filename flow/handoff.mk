@@ -11,9 +11,11 @@ TOP_VIEW_SETTINGS = DESIGN=pcs_top ODB=$(TOP_FINAL)/6_final.odb SPEF=$(TOP_FINAL
 .PHONY: top-views
 top-views: $(TOP_VIEWS)/pcs_top_slow.lib $(TOP_VIEWS)/pcs_top_typical.lib $(TOP_VIEWS)/pcs_top_fast.lib
 
+# The slow session writes the abstract too. It names its Liberty itself, since the rule may
+# run for the abstract alone.
 $(TOP_VIEWS)/pcs_top_slow.lib $(TOP_VIEWS)/pcs_top.lef &: $(TOP_VIEW_INPUTS) $(LANE_VIEWS_FINAL)/pcs_lane_slow.lib
 	mkdir -p $(@D)
-	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(SLOW_LIBS) $(SRAM_LIB) $(LANE_VIEWS_FINAL)/pcs_lane_slow.lib" CORNER_NAME=slow $(TOP_VIEW_SETTINGS) LEF=$(TOP_VIEWS)/pcs_top.lef)
+	$(call layout_script,flow/scripts/write_views.tcl,LIB_FILES="$(SLOW_LIBS) $(SRAM_LIB) $(LANE_VIEWS_FINAL)/pcs_lane_slow.lib" CORNER_NAME=slow $(TOP_VIEW_SETTINGS) LIBERTY=$(TOP_VIEWS)/pcs_top_slow.lib LEF=$(TOP_VIEWS)/pcs_top.lef)
 
 $(TOP_VIEWS)/pcs_top_typical.lib: $(TOP_VIEW_INPUTS) $(LANE_VIEWS_FINAL)/pcs_lane_typical.lib
 	mkdir -p $(@D)
