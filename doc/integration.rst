@@ -265,11 +265,17 @@ package into ``build/link_epoch/handoff`` with the same files as release 1.0.
      - top: 74 added (10 of them flops off the scan chains), 21 removed, none moved; lane: one
        gate added and one removed in each lane, none moved
    * - Timing views
-     - written again from the ECO layout; the top's worst func setup at SS is 27.5 ps against
-       29.8 ps in release 1.0 (flat timing of the whole block, 28.5 ps), all else within a few
-       picoseconds
+     - written again from the ECO layouts of both levels, one corner in a session of its own.
+       Sign-off's worst func setup at SS is +34.1 ps at the top (release 1.0: +36.2 ps) and
+       +21.6 ps in the lane (+22.6 ps); worst hold is +10.2 ps at the top (+12.3 ps) and +9.3 ps
+       in the lane (unchanged). Flat timing of the whole block reads +27.5 ps of setup (func, SS;
+       release 1.0: +29.8 ps). The hand-off check reads the new package alone within 2% of the
+       mode's period of sign-off
    * - Power
-     - the added cells change the top's power by less than the figures' rounding
+     - on the workload run, 5.36 mW a lane (release 1.0: 5.39 mW) and 162.9 mW for the block
+       (163.7 mW). The workload run of release 1.1 starts the link 1,023 cycles later and carries
+       396.7 Gb/s against 397.1, so its activity differs; the difference was not split by
+       cause
 
 Estimated or not checked
 ------------------------

@@ -490,7 +490,7 @@ it ran. The commit is the one whose files the run used.
      - +10.2
      -
      - 0
-     - 9,672 cells
+     - 9,672
      - 5c3e865
      - `link epoch <link_epoch.rst>`__
    * - R37
@@ -502,7 +502,7 @@ it ran. The commit is the one whose files the run used.
      - +10.2 (ECO top)
      -
      - 0
-     - 9,672 cells (ECO top)
+     - 9,672 (ECO top)
      - db58b38
      - `link epoch <link_epoch.rst>`__
    * - R38
@@ -537,6 +537,41 @@ it ran. The commit is the one whose files the run used.
      - 0
      - 2,666
      - b8c3395
+     - `elastic reset <elastic_reset.rst>`__
+   * - R41
+     - pcs_top ECO
+     - ECO top again on the ECO lane, whole sign-off: SIGNOFF PASS; own checks pass
+     - +34.1
+     - 0
+     - +10.2
+     -
+     - 0
+     - 9,672
+     - b8c3395 (bench of 2ad0d87 for gatesim and mutants)
+     - `elastic reset <elastic_reset.rst>`__
+   * - R42
+     - block
+     - make signoff with --release: four SIGNOFF PASS; own checks pass but the hand-off package
+       and its check
+     - +34.1 (ECO top)
+     - 0
+     - +10.2 (ECO top)
+     -
+     - 0
+     - 9,672 (ECO top)
+     - 2ad0d87
+     - `elastic reset <elastic_reset.rst>`__
+   * - R43
+     - block
+     - make signoff with --release on a clean checkout, empty build folder: four SIGNOFF PASS;
+       every own check passes
+     - +34.1 (ECO top)
+     - 0
+     - +10.2 (ECO top)
+     -
+     - 0
+     - 9,672 (ECO top)
+     - 73380fe
      - `elastic reset <elastic_reset.rst>`__
 
 The scan shift simulation is recorded in `scan shift <scan_shift.rst>`__.

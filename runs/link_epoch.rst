@@ -213,3 +213,7 @@ not finish in R37. On the same ECO layout in the working tree (R34), scan shift,
 Gray buses, clocks, shares, the hand-off package and the abstract check passed; the IR share and
 the hand-off check of release 1.1 were not run. ``signoff run --release`` was not run on any of
 the three configurations; the ECO top cannot pass it while its bench run is open.
+
+The bench miss was a fault of the released lane, closed by the lane's own ECO (R38 to R40), and
+release 1.1 was then signed off by ``make signoff`` under the release bars (R43); both are
+recorded in the notes on the elastic buffer reset.
