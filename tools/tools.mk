@@ -110,3 +110,18 @@ TOP_BACK_END_HOOKS := tools/hooks/top_cts.tcl
 TOP_BACK_END_SETTINGS := PRE_CTS_TCL=$(PROJECT_DIR)/tools/hooks/top_cts.tcl TOP_CTS_TCL=$(PROJECT_DIR)/flow/pcs_top/cts.tcl \
   LAYOUT_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" DONT_USE_CELLS="$(TOP_BACK_END_DONT_USE)" \
   HOLD_SLACK_MARGIN=$(TOP_EARLY_HOLD_MARGIN) SHIFT_HOLD_SLACK_MARGIN=$(TOP_EARLY_HOLD_MARGIN)
+
+# RELEASE 1.2
+# layout_in(design, config folder, work folder, targets, settings): the flow's own targets for a
+# design whose configuration and build folder are not the released ones
+define layout_in
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/$(2)/config.mk \
+	  WORK_HOME=$(abspath $(3)) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) \
+	  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(5) \
+	  -o $(abspath $(3))/results/asap7/$(1)/base/1_2_yosys.v \
+	  -o $(abspath $(3))/results/asap7/$(1)/base/1_2_yosys.sdc $(4)
+endef
+
+# The lane's hold repair of release 1.2 may use the kit's delay cells from the tree on, as the
+# top's does, because a BUFx2 gives 12 ps at FF where a delay cell of the same area gives 20 to 37.
+LANE_RECOVERY_BACK_END_SETTINGS := LAYOUT_CTS_OPTIONS="$(LANE_CTS_OPTIONS)" DONT_USE_CELLS="$(TOP_BACK_END_DONT_USE)"
