@@ -361,19 +361,32 @@ $(TOP_GDS): $(ECO_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds flow/scripts/
 	$(PYTHON_EXE) flow/scripts/merge_block.py $(ECO_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds pcs_lane $@
 
 # SIGN-OFF
-# Release 1.0 from the RTL to GDS, the top's timing ECO included, then the functional ECOs of
-# release 1.1 on the routed lane and the routed top. The sign-off command judges the lane, the
-# released top, the ECO lane and the ECO top, and the project's own scripts run on the ECO layout (section RELEASE 1.1 CHECKS). Every
-# step runs even after an earlier one failed, the failures are listed at the end, and then the
-# target fails.
+# make signoff builds release 1.2 from the RTL to GDS and runs the sign-off command on its lane and
+# top and the project's own scripts on its layouts (flow/recovery.mk). make signoff-release-1.1
+# builds release 1.0 from the RTL to GDS, the top's timing ECO included, then the functional
+# ECOs of release 1.1 on the routed lane and the routed top; the sign-off command judges the
+# lane, the released top, the ECO lane and the ECO top, and the project's own scripts run on the
+# ECO layout (section RELEASE 1.1 CHECKS). In both, every step runs even after an earlier one
+# failed, the failures are listed at the end, and then the target fails.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 # SIGNOFF_FLAGS=--release runs each level's sign-off under the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-lane signoff-top signoff-reset signoff-epoch epoch-reference-equiv scan-shift-epoch four-state-epoch \
   block-checks-epoch shares-epoch ir-share-epoch handoff-epoch handoff-check-epoch abstract-check-epoch
 
-.PHONY: signoff views gray-buses-epoch $(SIGNOFF_STEPS)
-signoff: views reset-eco reset-views epoch-eco
+RECOVERY_SIGNOFF_STEPS := signoff-recovery-lane signoff-recovery-top scan-shift-recovery four-state-recovery \
+  block-checks-recovery shares-recovery ir-share-recovery handoff-recovery handoff-check-recovery abstract-check-recovery
+
+.PHONY: signoff signoff-release-1.1 views gray-buses-epoch $(SIGNOFF_STEPS) $(RECOVERY_SIGNOFF_STEPS)
+signoff: recovery-layouts
+	@failed=""; \
+	for step in $(RECOVERY_SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; false; else echo "make signoff: every step passed"; fi
+
+signoff-release-1.1: views reset-eco reset-views epoch-eco
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -399,6 +412,8 @@ include flow/patched_source.mk
 include flow/elastic_reset.mk
 include flow/link_epoch.mk
 include flow/link_epoch_reference.mk
+include flow/recovery.mk
+include scripts/breakdown.mk
 
 # RELEASE 1.1 CHECKS
 # Each check of the ECO layout is the release target with the layout, the design description

@@ -3,7 +3,8 @@ set block [ord::get_db_block]
 
 # LINKS
 # The next element of a chain is found behind a net through any buffers and inverters that
-# placement repair put on it: a scan flop's SI, a lane's scan_in pin, or a scan_out port.
+# placement repair put on it, and through lock-up latches: a scan flop's SI, a lane's scan_in
+# pin, or a scan_out port.
 # Returns the element and the number of inverters passed.
 proc next_link {net} {
   set found {}
@@ -26,6 +27,9 @@ proc next_link {net} {
         lappend found [list lane $iterm $inverters]
       } elseif {[regexp {^(BUF|HB)} $master_name]} {
         lappend pending [[$inst findITerm Y] getNet] $inverters
+      } elseif {[string match DLL* $master_name] && $pin eq "D"} {
+        # A lock-up latch holds the bit for half a period and passes it on uninverted
+        lappend pending [[$inst findITerm Q] getNet] $inverters
       } elseif {[regexp {^(INV|CKINV)} $master_name]} {
         lappend pending [[$inst findITerm Y] getNet] [expr {$inverters + 1}]
       }

@@ -1,0 +1,6 @@
+source $::env(PORT_DELAY_CELLS_TCL)
+
+# SCAN CHAINS BY LEAF
+source $::env(SCAN_RESTITCH_TCL)
+
+source $::env(RELEASED_CTS_REPAIR_TCL)
