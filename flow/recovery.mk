@@ -115,10 +115,13 @@ RECOVERY_TOP_GDS := $(RECOVERY_ECO_RESULTS)/pcs_top.gds
 recovery-eco-top: $(RECOVERY_TOP_GDS)
 recovery-layouts: recovery-route-lane recovery-lane-views $(RECOVERY_TOP_GDS) recovery-top-views
 
-$(RECOVERY_ECO_RESULTS)/6_1_fill.odb: $(RECOVERY_TOP_RESULTS)/6_final.odb flow/pcs_top/eco.tcl flow/pcs_top/eco_enable.tcl
+$(RECOVERY_ECO_RESULTS)/6_1_fill.odb: $(RECOVERY_TOP_RESULTS)/6_final.odb flow/pcs_top/eco.tcl flow/pcs_top/eco_enable.tcl \
+  flow/recovery/pcs_top/release_repeaters.tcl
 	mkdir -p $(@D)
 	rm -f $(@D)/*
-	$(call layout_script,flow/pcs_top/eco.tcl,$(RECOVERY_ECO_SETTINGS) ECO_INPUT=$(RECOVERY_TOP_RESULTS)/6_1_fill.odb ECO_OUTPUT=$@)
+	$(call layout_script,flow/recovery/pcs_top/release_repeaters.tcl,ODB=$(RECOVERY_TOP_RESULTS)/6_1_fill.odb RELEASED_ODB=$(@D)/6_1_released.odb)
+	$(call layout_script,flow/pcs_top/eco.tcl,$(RECOVERY_ECO_SETTINGS) ECO_INPUT=$(@D)/6_1_released.odb ECO_OUTPUT=$@)
+	rm -f $(@D)/6_1_released.odb
 	cp $(RECOVERY_TOP_RESULTS)/6_1_fill.sdc $(RECOVERY_ECO_RESULTS)/6_1_fill.sdc
 
 $(RECOVERY_ECO_RESULTS)/6_final.odb: $(RECOVERY_ECO_RESULTS)/6_1_fill.odb

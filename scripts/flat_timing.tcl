@@ -386,6 +386,13 @@ if {$::env(MODE) eq "shift"} {
   set chain_outputs [get_ports scan_out*]
   set link_ends [concat [get_pins [lmap flop $scan_flops {string cat [get_full_name $flop] /SI}]] $chain_outputs]
 
+  # A lock-up latch on a chain ends the link from its flop and starts the link to the next one
+  set lockups [get_cells -quiet -hierarchical -filter "ref_name =~ DLL*"]
+  set lockup_names [lmap latch $lockups {get_full_name $latch}]
+  if {[llength $lockups]} {
+    lappend link_ends {*}[get_pins [lmap latch $lockups {string cat [get_full_name $latch] /D}]]
+  }
+
   # Each end is traced back through the netlist to its source, a scan flop or a scan_in port.
   # The trace stops at a lane's edge, and goes on from the lane pin whose net it reached. A link
   # that passes any other cell than a buffer or an inverter is no plain link.
@@ -417,7 +424,7 @@ if {$::env(MODE) eq "shift"} {
         }
         set cell [get_cells -of_objects $pin]
         set master [get_property $cell ref_name]
-        if {[string match SDFH* $master]} {
+        if {[string match SDFH* $master] || [string match DLL* $master]} {
           if {[get_full_name $cell] ne $own} {
             dict set found [get_full_name $cell] 1
           }
@@ -428,6 +435,17 @@ if {$::env(MODE) eq "shift"} {
     }
     dict for {cell master} $gates {
       lappend tangled "$end_name passes $master $cell"
+    }
+    # The timer traces through a transparent latch, so behind a lock-up latch the flop before it
+    # is found too, and the latch is the link's source.
+    set latches {}
+    foreach name [dict keys $found] {
+      if {$name in $lockup_names} {
+        lappend latches $name
+      }
+    }
+    if {[llength $latches] == 1 && [dict size $found] == 2} {
+      set found [dict create [lindex $latches 0] 1]
     }
     if {[dict size $found] != 1} {
       lappend tangled "$end_name has [dict size $found] sources"
@@ -518,6 +536,7 @@ if {$::env(MODE) eq "shift"} {
     while {[dict exists $sources $here] && $length <= [llength $scan_flops]} {
       set here [dict get $sources $here]
       if {[string match scan_out* $here]} break
+      if {$here in $lockup_names} continue
       incr length
       if {[regexp {^(u_lane\d+)/} $here -> lane] && $length == 1} {
         dict incr lane_chains $lane

@@ -176,11 +176,27 @@ foreach inst $ordered {
   $si disconnect
 }
 
-# A link needs a lock-up latch where it leaves its branch or jumps to a distant leaf. A stage
-# of a synchronizer must feed nothing but its next stage and the chain, and its link to a latch of
-# another clock would count as a crossing, so a link from or to one gets no latch.
+# LEAF ARRIVALS
+# Inside one branch the leaves of one clock gate or mux still differ in arrival, and a link from
+# an early leaf to a late one needs hold delay however near the two leaves are. Each leaf's clock
+# arrival is read at the slow corner from the built tree on placement estimates.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_arrival [dict create]
+foreach leaf [dict keys $leaves] {
+  set flop [lindex [dict get $leaves $leaf] 0]
+  set pin [get_pins -of_objects [get_cells [$flop getName]] -filter "direction == input && is_clock"]
+  dict set leaf_arrival $leaf [get_property $pin arrival_max_rise]
+}
+set lockup_skew $::env(SCAN_LOCKUP_SKEW_PS)
+
+# A link needs a lock-up latch where it leaves its branch, jumps to a distant leaf, or reaches a
+# leaf that the clock reaches more than SCAN_LOCKUP_SKEW_PS later. A stage of a synchronizer must
+# feed nothing but its next stage and the chain, and its link to a latch of another clock would
+# count as a crossing, so a link from or to one gets no latch.
 proc needs_lockup {from to} {
   upvar leaf_branch leaf_branch leaf_center leaf_center lockup_distance lockup_distance
+  upvar leaf_arrival leaf_arrival lockup_skew lockup_skew
   if {[is_sync_stage $from] || [is_sync_stage $to]} {
     return 0
   }
@@ -190,6 +206,9 @@ proc needs_lockup {from to} {
     return 0
   }
   if {[dict get $leaf_branch $from_leaf] ne [dict get $leaf_branch $to_leaf]} {
+    return 1
+  }
+  if {[dict get $leaf_arrival $to_leaf] - [dict get $leaf_arrival $from_leaf] > $lockup_skew} {
     return 1
   }
   lassign [dict get $leaf_center $from_leaf] from_x from_y

@@ -5,12 +5,15 @@ export RELEASED_CTS_TCL = $(PROJECT_DIR)/flow/pcs_lane/cts.tcl
 
 # SCAN CHAINS BY LEAF
 # The chains are stitched again by the leaves of the built tree, with lock-up latches between
-# branches, before any hold repair. The lane is 29.7 um wide, so its leaves are walked in
+# branches and into leaves that the clock reaches more than 10 ps later (at SS), before any hold
+# repair. 10 ps at SS is about 6 ps at FF, which the flop's 40 ps from clock to QN covers with
+# the hold margin. The lane is 29.7 um wide, so its leaves are walked in
 # columns of 10.8 um.
 export SCAN_RESTITCH_TCL = $(PROJECT_DIR)/flow/recovery/scan_restitch.tcl
 export SCAN_REORDER_BAND_UM = 10.8
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
 export SCAN_LOCKUP_DISTANCE_UM = 40
+export SCAN_LOCKUP_SKEW_PS = 10
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/recovery/pcs_lane/cts_repair.tcl
 export RELEASED_CTS_REPAIR_TCL = $(PROJECT_DIR)/flow/pcs_lane/cts_repair.tcl
 
@@ -19,6 +22,7 @@ export RELEASED_CTS_REPAIR_TCL = $(PROJECT_DIR)/flow/pcs_lane/cts_repair.tcl
 # a minimum delay of 0, so their port buffers become delay cells before the hold repair.
 export PORT_DELAY_CELLS_TCL = $(PROJECT_DIR)/flow/recovery/port_delay_cells.tcl
 export PORT_DELAY_CELL = HB4xp67_ASAP7_75t_R
+export PORT_DELAY_SPAN_UM = 40
 export PORT_DELAY_PORTS = phy_rx_data* tx_lane_data*
 
 # ROUTING

@@ -9,7 +9,8 @@ export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.l
 
 # PASS-THROUGH REPEATERS
 # Each bit of the pass-through gets its planned repeaters ahead of the timing-driven placement
-# (two BUFx4f a bit, derived in the release 1.2 plan).
+# (three BUFx4f a bit, one beside the first stage and two in the SRAM channels, derived in the
+# release 1.2 plan).
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/recovery/pcs_top/repeaters.tcl
 export PASS_REPEATER_CELL = BUFx4f_ASAP7_75t_R
 export PASS_REPEATERS = 2

@@ -45,19 +45,24 @@ proc nearest_channel {x} {
 
 # The cells have no place yet, so the ends are the middles of the two stage regions at the height
 # of the bit's west pin, which its east pin shares.
-proc region_middle {name} {
+proc region_box {name} {
   set region [[ord::get_db_block] findRegion $name]
   if {$region eq "NULL"} {
     error "Pass-through repeaters: no region $name"
   }
-  set box [lindex [$region getBoundaries] 0]
-  return [expr {([$box xMin] + [$box xMax]) / 2}]
+  return [lindex [$region getBoundaries] 0]
 }
-set near_x [region_middle pass_west]
-set far_x [region_middle pass_east]
+set west_box [region_box pass_west]
+set east_box [region_box pass_east]
+set near_x [expr {([$west_box xMin] + [$west_box xMax]) / 2}]
+set far_x [expr {([$east_box xMin] + [$east_box xMax]) / 2}]
 
+# The first stage's flop can't drive the 120 um to the first channel within the slew limit, so
+# the first repeater of each bit joins the first stage's own region, at its east side.
 set core [$block getCoreArea]
 set half_width [ord::microns_to_dbu 5.0]
+set column(0) [expr {[$west_box xMax] - [ord::microns_to_dbu 2.0]}]
+set group(0) [$block findGroup pass_west]
 for {set step 1} {$step <= $repeaters} {incr step} {
   set column($step) [nearest_channel [expr {$near_x + ($far_x - $near_x) * $step / ($repeaters + 1)}]]
   set region [odb::dbRegion_create $block pass_repeaters_$step]
@@ -91,7 +96,7 @@ foreach inst [$block getInsts] {
   if {[llength $loads] == 0} continue
 
   set chain {}
-  for {set step $repeaters} {$step >= 1} {incr step -1} {
+  for {set step $repeaters} {$step >= 0} {incr step -1} {
     set x $column($step)
     set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
