@@ -420,3 +420,80 @@ the bench on both.
      - sound
      - None needed
      - Run ``resets`` (tx reset alone in mid-traffic)
+
+Layout of release 1.2
+---------------------
+
+The plan of release 1.2 (a new layout of both levels that removes repair cells at their causes)
+was read by one reader who had no part in it and was given the requirements and the plan. The
+reader worked the lock-up latches in both modes and the change between them, hold at FF, the
+skew and insertion budgets, the Gray buses and IR, and the repeater plan's numbers. Each finding
+below comes with its failing case. Runs are named as in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV1
+     - The top's planned savings add up to about 63,300 cells, not the 60,500 of the plan, so the
+       cell goal of 62,500 could not be met on the plan's own figures, and the area goal was
+       within 40 um2 of the ledger's sum; the pass-through held 13 placement buffers a bit, not
+       seven
+     - serious
+     - The plan's ledger counts every change, latches and swapped cells included, and the goals
+       are set from it and from the measured layouts
+     - Goals in both release 1.2 sign-off runs; the by-class table in the run record
+   * - RV2
+     - The first segment of each pass-through bit, 116 to 131 um from the first stage's flop to
+       the first channel, is driven by an SDFHx1 (24 fF): up to 353 ps of slew at SS against
+       the kit's 320 ps, so the repair buffers it again
+     - moderate
+     - A third repeater for each bit in the first stage's own region, at its east side
+     - Run R50: electrical and slack of the top's sign-off
+   * - RV3
+     - Lock-up latches chosen by distance (over 40 um) miss the links between neighbouring leaves
+       of the pass-through's stages, whose arrivals differ by up to 40 ps (the worst link of R18
+       joins leaves 18.6 um apart)
+     - moderate
+     - A link also gets a latch where the capturing leaf's clock arrives more than 10 ps later at
+       SS than the launching leaf's
+     - Run R50: hold cells at the pass-through's scan inputs
+   * - RV4
+     - The lane's scan clock feed buffer sits at the far end of the 125 um wire, so the rx tree
+       still runs about 50 ps behind the core tree in shift mode at FF, and the shift-mode checks
+       on the rx port registers' D pins keep their hold cells
+     - moderate
+     - None in this release: the links between domains get lock-up latches, and the D-pin cells
+       stay (about 130 a lane at ``word_now``). Listed as open in the run record
+     - Run R50: lane hold cells by end pin
+   * - RV5
+     - One delay cell for every qualifying port spends 70 to 120 ps at SS where only FF needs it,
+       and a port buffer whose wire spans 100 um would reach 395 ps of slew as a delay cell; the
+       plan claimed over 300 ps of setup slack for these inputs
+     - minor
+     - Only a buffer whose wire to its register or block pin spans at most 40 um becomes a delay
+       cell; the plan's and the script's setup figure corrected
+     - Run R50: electrical of both sign-offs; setup at SS of the flit, pass-through and PHY inputs
+   * - RV6
+     - The lock-up latches' clock power (about 0.7 uW each) and area (0.22 um2 each) were left
+       out of the lane's planned figures
+     - minor
+     - Counted in the measured figures; the lane's power goal is judged on the sign-off workload
+       run, which holds them
+     - Lane sign-off power and goals (R49, R50)
+   * - RV7
+     - Lock-up latch in shift mode (2.5 ns of hold margin less the skew, about 2.2 ns of setup),
+       in func mode (the latch's D pin is a same-leaf path with about 25 ps of hold at FF; an
+       off clock gate leaves it transparent into an SI that scan_en = 0 ignores), the chain
+       order and length, no latch next to a synchronizer stage, hold at FF with delay-cell port
+       buffers, skew and insertion (a latch adds about 1 ps to its leaf), the Gray buses, IR and
+       the M7 claim
+     - sound
+     - None needed
+     - Scan shift simulation, crossings and equiv of both sign-offs, the block's Gray bus and
+       clock reports (R50)

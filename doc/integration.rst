@@ -277,6 +277,33 @@ package into ``build/link_epoch/handoff`` with the same files as release 1.0.
        396.7 Gb/s against 397.1, so its activity differs; the difference was not split by
        cause
 
+Changes in release 1.2 (not yet handed off)
+-------------------------------------------
+
+Release 1.2 is a new layout of both levels with release 1.1's function. Its sign-off layouts
+(R50) are judged, and its hand-off package has not been built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change from release 1.1
+   * - LEF and pins
+     - unchanged: the abstracts and pin orders of both levels equal release 1.0's line by line
+   * - Scan chains
+     - stitched again by clock leaf after the tree. The lane's five chains hold 909 or 910 flops
+       and 63 lock-up latches (DLLx1, on the launching flop's leaf, transparent while its clock
+       is low); the top's twelve hold 998 or 999 flops and 49 latches. The ten quiet-time flops
+       of release 1.1 are now on the top's chains (11,985 scan flops). A latch adds no shift
+       cycle, and the chains keep their lengths in flops
+   * - Timing views
+     - written again from the new layouts, one corner a session. Worst func setup at SS is
+       +39.9 ps at the top and +14.9 ps in the lane; worst hold +13.8 ps and +13.5 ps. The lane's
+       hold arcs at ``phy_rx_data`` are about 35 ps larger at FF than in release 1.1, because the
+       lane keeps less of the PHY data's hold delay inside; the top holds the rest
+   * - Power
+     - on the workload run, 5.06 mW a lane and 157.9 mW for the block (SRAMs estimated)
+
 Estimated or not checked
 ------------------------
 

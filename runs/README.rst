@@ -573,6 +573,83 @@ it ran. The commit is the one whose files the run used.
      - 9,672 (ECO top)
      - 73380fe
      - `elastic reset <elastic_reset.rst>`__
+   * - R44
+     - pcs_lane (1.2)
+     - routed: chains by leaf with lock-up latches, buffered scan clock feed; 538 hold cells
+     - +10.5 (flow)
+     - 0
+     -
+     -
+     -
+     - 2,481
+     - 3629e52 (scratch before it)
+     - `release 1.2 <recovery.rst>`__
+   * - R45
+     - pcs_lane (1.2)
+     - routed with delay-cell port buffers; first sign-off failed netlist, crossings and equiv
+     - +9.7 (flow)
+     - 0
+     -
+     -
+     -
+     - 2,478
+     - 3629e52 (scratch before it)
+     - `release 1.2 <recovery.rst>`__
+   * - R46
+     - pcs_top (1.2)
+     - tree: missed by 148.7 ps on the pass-through, placement redone with delay cells
+     - -148.7 (tree)
+     - -2,148
+     -
+     -
+     -
+     -
+     - scratch
+     - `release 1.2 <recovery.rst>`__
+   * - R47
+     - pcs_top (1.2)
+     - tree, clock gates copied: same 4,737 hold cells; dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     - scratch
+     - `release 1.2 <recovery.rst>`__
+   * - R48
+     - pcs_top (1.2)
+     - ECO with free repeaters: east_data[189] 30 ps short
+     - -30.3 (STA)
+     -
+     -
+     -
+     -
+     -
+     - scratch
+     - `release 1.2 <recovery.rst>`__
+   * - R49
+     - both (1.2)
+     - repeaters in channel columns; lane sign-off passes but its record
+     - +14.9 (lane)
+     - 0
+     - +13.5 (lane)
+     - 1
+     - 0
+     - 2,478 (lane)
+     - 3629e52 and later
+     - `release 1.2 <recovery.rst>`__
+   * - R50
+     - both (1.2)
+     - review fixes; SIGNOFF PASS at both levels (with --record, not under the release bars)
+     - +14.9 (lane), +39.9 (top)
+     - 0
+     - +13.5 (lane), +13.8 (top)
+     - 1
+     - 0
+     - 2,478 (lane), 8,978 (top)
+     - 3c4b1a5
+     - `release 1.2 <recovery.rst>`__
 
 The scan shift simulation is recorded in `scan shift <scan_shift.rst>`__.
 

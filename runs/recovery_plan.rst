@@ -108,8 +108,11 @@ skew and derates, which took three cells a bit (the port buffer, resized to HB1x
 delay cells). The budgets are locked.
 
 Fix. Where a port buffer drives its capture register's D pin alone, it becomes HB4xp67 before
-the hold repair (``flow/recovery/port_delay_cells.tcl``). The inputs keep over 300 ps of setup
-slack at SS. Plan: about 750 of the 1,027 ports qualify, one hold cell fewer on each.
+the hold repair (``flow/recovery/port_delay_cells.tcl``), if its wire spans 40 um or less, since
+a delay cell reaches the slew limit at about 80 um. The cell costs 70 to 120 ps at SS, within
+the setup budgets of these inputs. The PHY data, captured behind the lanes' pins, is treated the
+same way at the top. Plan: about 750 of the 1,027 flit and pass-through ports qualify, one hold
+cell fewer on each.
 
 Pass-through repeater plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -118,22 +121,23 @@ Cause. Each of the 513 bits crosses about 334 um from the middle of the west sta
 the inverter in the east stage region. The timing-driven placement and the placement repair
 estimate every signal wire at 32.3 ohm/um and 0.173 fF/um, an M2 and M3 figure, while the
 crossing routes on M4 and M6 (20.3 and 11.9 ohm/um, about 0.18 fF/um). The repair buffered it
-about seven times a bit (6,812 placement buffers in the pass-through, R43), and on the slowest
-bits the chain wandered (the placement of R44 missed setup by 149 ps on ``east_data``).
+about 13 times a bit (6,812 placement buffers in the pass-through, R43), and on the slowest
+bits the chain wandered (the placement of R46 missed setup by 149 ps on ``east_data``).
 
-Plan. Two BUFx4f_ASAP7_75t_R a bit, in two columns 10 um wide in the channels between SRAMs
-nearest to a third and two thirds of the crossing (x = 170 and 250 um), at the bit's own height.
-The segments are 127, 80 and 127 um. With a drive of about 2 kOhm at SS, a 127 um segment on M6
-has an Elmore delay of about 2 x 24 + 1.5 x 12.5 = 67 ps plus 25 ps in the cell, so the
-crossing takes about 250 ps of the 750 ps that the stage-to-stage path has. One repeater a bit
-would leave segments of 167 um, whose slew under the placement estimate (5.4 kOhm of wire) comes
-to about 330 ps and breaks the kit's transition limit, so the repair would buffer them again.
-The repeaters and their wires are kept from the repairs (dont_touch), so every bit keeps the
-plan. The bus takes no M7: it runs on M4 above the SRAMs and on M6 over them, as in the
+Plan. Three BUFx4f_ASAP7_75t_R a bit: one in the first stage's own region, at its east side,
+and two in columns 10 um wide in the channels between SRAMs nearest to a third and two thirds of
+the crossing (x = 170 and 250 um), all at the bit's own height. The segments from the first
+repeater are 115, 80 and 123 um. The first stage's flop can't drive the 120 um to the first
+channel itself: with 24 fF its slew reaches 288 to 353 ps at SS against the kit's 320 ps. With a drive of about 1.4 to 2 kOhm at SS, a 123 um segment on
+M6 has an Elmore delay of about 2 x 24 + 1.5 x 12.5 = 67 ps plus 25 ps in the cell (118 ps under
+the placement estimate), so the crossing takes about 300 ps of the 750 ps that the
+stage-to-stage path has. The repeaters and their wires are kept from the placement and tree
+repairs (dont_touch), so every bit keeps the plan, and the ECO may size them where a segment
+breaks the slew limit on extracted parasitics. The bus takes no M7: it runs on M4 above the SRAMs and on M6 over them, as in the
 floorplan's track count, and M7 stays with the straps over the lanes.
 
-Saving: about 5,500 cells and 400 um2, and about 4 mW of the pass-through's 12.6 mW, most of
-which the placement buffers drew.
+Saving: about 5,000 cells net of the 1,539 repeaters, and a share of the pass-through's
+12.6 mW, most of which the placement buffers drew.
 
 Not in this plan
 ~~~~~~~~~~~~~~~~
@@ -141,7 +145,7 @@ Not in this plan
 * The checker's transfers between its clock gates' branches and the lanes' ``rx_lane_data``
   into the framer (about 2,900 hold cells in R28). The tree builder already balances gated
   branches against the tree that feeds them. A trial that let it copy clock gates next to their
-  registers (R46) gave the same 4,737 hold cells after the tree, so this release has no fix.
+  registers (R47) gave the same 4,737 hold cells after the tree, so this release has no fix.
 * The flit buses. ``tx_flit_data`` fans out from the framer's input buffer to eight lanes and
   the CRC slices, and the framer's 5,480 placement buffers are left as they are.
 * The SRAM data inputs (about 270 hold cells), whose hold rests on the typical-only model.
@@ -149,7 +153,10 @@ Not in this plan
 Goals
 -----
 
-The goals stand in release 1.2's sign-off configurations (``signoff/pcs_lane_recovery.toml``
+The review of the plan (design review, section on release 1.2) found that the top's savings
+above add up to about 63,300 cells, not the 60,500 first written here, and the lane's latches
+add 14 um2 and about 0.045 mW. The goals were set before R50 from this plan and checked against
+the routed layouts of R49. They stand in release 1.2's sign-off configurations (``signoff/pcs_lane_recovery.toml``
 and ``signoff/pcs_top_recovery.toml``), each with its plan figure in a comment. The top's power
 goal is the block's power, which sign-off reports at the top.
 
