@@ -233,6 +233,8 @@ Own checks on R50
   result folders) gave 26 of 520 bits wrong. The same case on ``6_final`` stopped at compiling
   instead, because the crossed netlist of a filled layout names fill cells that the simulation's
   cell models leave out, so it was run on the tree stage, whose chains are final.
+* Four-state runs on the patched RTL (``make four-state-recovery``): ``resets``, ``line_errors``
+  and ``resets_random_start`` pass, with the latency assertions.
 * IR shares (``make ir-share-recovery``): 0.30% in the lane and 1.56% at the top on VDD, 1.86%
   together, against 0.5%, 2.5% and 3%.
 * Shares (``make shares-recovery``): SLVT 0% at each level and over the block, utilization
