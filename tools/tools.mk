@@ -125,3 +125,11 @@ endef
 # The lane's hold repair of release 1.2 may use the kit's delay cells from the tree on, as the
 # top's does, because a BUFx2 gives 12 ps at FF where a delay cell of the same area gives 20 to 37.
 LANE_RECOVERY_BACK_END_SETTINGS := LAYOUT_CTS_OPTIONS="$(LANE_CTS_OPTIONS)" DONT_USE_CELLS="$(TOP_BACK_END_DONT_USE)"
+
+# The top's tree and global route stages of release 1.2 repair only the ends that miss hold, as
+# the ECO does (hooks/repair_misses_only.tcl): the tree stage runs hooks/recovery_top_cts.tcl and
+# the route stage hooks/recovery_top_route.tcl, which then source the top's own scripts.
+RECOVERY_TOP_BACK_END_HOOKS := tools/hooks/repair_misses_only.tcl tools/hooks/recovery_top_cts.tcl tools/hooks/recovery_top_route.tcl
+RECOVERY_TOP_BACK_END_SETTINGS := $(TOP_BACK_END_SETTINGS) PRE_CTS_TCL=$(PROJECT_DIR)/tools/hooks/recovery_top_cts.tcl \
+  PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/tools/hooks/recovery_top_route.tcl TOP_ROUTE_TCL=$(PROJECT_DIR)/flow/pcs_top/route.tcl \
+  LAYOUT_HOLD_OPTIONS="$(LAYOUT_HOLD_OPTIONS)"
