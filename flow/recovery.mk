@@ -79,7 +79,7 @@ $(RECOVERY_TOP_RESULTS)/1_2_yosys.v: $(EPOCH_SYNTH)
 	echo "source $(PROJECT_DIR)/$(TOP_SDC)" > $(@D)/1_2_yosys.sdc
 
 RECOVERY_TOP_FLOW := flow/recovery/pcs_top/config.mk flow/recovery/pcs_top/repeaters.tcl $(filter-out $(LANE_ABSTRACT),$(TOP_FLOW)) $(RECOVERY_LANE_VIEWS)/pcs_lane.lef $(RECOVERY_LANE_VIEWS)/pcs_lane_slow.lib
-RECOVERY_TOP_BACK_END := $(TOP_BACK_END) flow/recovery/pcs_top/backend.mk $(wildcard flow/recovery/pcs_top/*.tcl) \
+RECOVERY_TOP_BACK_END := $(TOP_BACK_END) flow/recovery/pcs_top/backend.mk $(wildcard flow/recovery/pcs_top/*.tcl) $(RECOVERY_TOP_BACK_END_HOOKS) \
   flow/recovery/scan_restitch.tcl flow/recovery/port_delay_cells.tcl \
   $(RECOVERY_LANE_ROUTED_VIEWS)/pcs_lane_slow.lib $(RECOVERY_LANE_ROUTED_VIEWS)/pcs_lane_fast.lib
 
@@ -94,15 +94,15 @@ $(RECOVERY_TOP_RESULTS)/$(PLACED).odb: $(RECOVERY_TOP_RESULTS)/1_2_yosys.v $(REC
 
 $(RECOVERY_TOP_RESULTS)/4_cts.odb: $(RECOVERY_TOP_RESULTS)/$(PLACED).odb $(RECOVERY_TOP_BACK_END)
 	rm -f $(RECOVERY_TOP_RESULTS)/[4-6]_*
-	$(call layout_in,pcs_top,flow/recovery/pcs_top,$(RECOVERY_TOP),cts,BACK_END=1 $(TOP_BACK_END_SETTINGS) $(call placed_as_made,$(RECOVERY_TOP_RESULTS)))
+	$(call layout_in,pcs_top,flow/recovery/pcs_top,$(RECOVERY_TOP),cts,BACK_END=1 $(RECOVERY_TOP_BACK_END_SETTINGS) $(call placed_as_made,$(RECOVERY_TOP_RESULTS)))
 
 $(RECOVERY_TOP_RESULTS)/5_1_grt.odb: $(RECOVERY_TOP_RESULTS)/4_cts.odb
 	rm -f $(RECOVERY_TOP_RESULTS)/5_* $(RECOVERY_TOP_RESULTS)/6_*
-	$(call layout_in,pcs_top,flow/recovery/pcs_top,$(RECOVERY_TOP),grt,BACK_END=1 $(TOP_BACK_END_SETTINGS) $(call placed_as_made,$(RECOVERY_TOP_RESULTS)))
+	$(call layout_in,pcs_top,flow/recovery/pcs_top,$(RECOVERY_TOP),grt,BACK_END=1 $(RECOVERY_TOP_BACK_END_SETTINGS) $(call placed_as_made,$(RECOVERY_TOP_RESULTS)))
 
 $(RECOVERY_TOP_RESULTS)/6_final.odb: $(RECOVERY_TOP_RESULTS)/5_1_grt.odb $(RECOVERY_LANE_RESULTS)/6_final.gds
 	rm -f $(RECOVERY_TOP_RESULTS)/5_[2-9]_* $(RECOVERY_TOP_RESULTS)/6_*
-	$(call layout_in,pcs_top,flow/recovery/pcs_top,$(RECOVERY_TOP),finish,BACK_END=1 $(TOP_BACK_END_SETTINGS) $(call placed_as_made,$(RECOVERY_TOP_RESULTS)))
+	$(call layout_in,pcs_top,flow/recovery/pcs_top,$(RECOVERY_TOP),finish,BACK_END=1 $(RECOVERY_TOP_BACK_END_SETTINGS) $(call placed_as_made,$(RECOVERY_TOP_RESULTS)))
 
 # TOP ECO
 # The last violations of the routed top are repaired by the released ECO script on the routed
@@ -125,7 +125,7 @@ $(RECOVERY_ECO_RESULTS)/6_1_fill.odb: $(RECOVERY_TOP_RESULTS)/6_final.odb flow/p
 	cp $(RECOVERY_TOP_RESULTS)/6_1_fill.sdc $(RECOVERY_ECO_RESULTS)/6_1_fill.sdc
 
 $(RECOVERY_ECO_RESULTS)/6_final.odb: $(RECOVERY_ECO_RESULTS)/6_1_fill.odb
-	$(call layout_in,pcs_top,flow/recovery/pcs_top,$(RECOVERY_TOP),do-6_report do-gds,BACK_END=1 FLOW_VARIANT=eco $(TOP_BACK_END_SETTINGS))
+	$(call layout_in,pcs_top,flow/recovery/pcs_top,$(RECOVERY_TOP),do-6_report do-gds,BACK_END=1 FLOW_VARIANT=eco $(RECOVERY_TOP_BACK_END_SETTINGS))
 
 $(RECOVERY_ECO_RESULTS)/6_final.def $(RECOVERY_ECO_RESULTS)/6_final.spef: $(RECOVERY_ECO_RESULTS)/6_final.odb
 

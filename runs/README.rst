@@ -650,6 +650,39 @@ it ran. The commit is the one whose files the run used.
      - 2,478 (lane), 8,978 (top)
      - 3c4b1a5
      - `release 1.2 <recovery.rst>`__
+   * - R51
+     - pcs_top (1.2)
+     - tree with the tree builder's useful skew: 4,063 and 521 hold cells after the tree (R50: 4,589 and 596); not taken
+     - +2.1 (tree)
+     -
+     -
+     -
+     -
+     -
+     - scratch
+     - `release 1.2 <recovery.rst>`__
+   * - R52
+     - pcs_top (1.2)
+     - hold cells taken out after global routing where slack spared them: 525 out, 1,007 back; dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     - scratch
+     - `release 1.2 <recovery.rst>`__
+   * - R53
+     - pcs_top (1.2)
+     - hold repair of misses only at the tree and route stages: 5,482 hold cells (R50: 7,736), 58,078 cells; slack and electrical pass
+     - +27.7 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     -
+     -
+     -
+     - see release 1.2 record
+     - `release 1.2 <recovery.rst>`__
 
 The scan shift simulation is recorded in `scan shift <scan_shift.rst>`__.
 

@@ -52,6 +52,37 @@ Runs
   because the repeaters were dont_touch. The ECO now takes them out of dont_touch and sized 78
   cells; the electrical check then passed.
 
+* R51, top, judged after the tree. The tree builder's own useful skew (30 ps of it, within
+  a skew bound raised from 30 to 60 ps, on the placement of R50): the repair after the tree
+  added 4,063 functional and 521 shift hold cells, against 4,589 and 596 with the tree of R50,
+  and the setup slack after that repair fell from +4.9 to +2.1 ps. It was not taken further,
+  because R53 found a larger cause and the raised bound spends most of the 80 ps that the
+  specification allows on skew.
+* Hold slack of R50's hold cells. Timed with the sign-off parasitics of R50 at FF, the paths
+  through every one of its 7,736 hold cells kept 20 ps or more of hold slack in the functional
+  mode (3,479 of them 40 to 60 ps, 650 over 60 ps) and 26 ps or more in shift mode, with 10 and
+  15 ps asked by the ECO. On the estimates of global routing it was the same (no hold cell under
+  20 ps). The 1,777 hold cells that the route stage of R50 added went almost all to the checker
+  (``out_data`` 455, ``first_half`` 334, ``g_slot[].second_word`` 334, gates in front of them 337)
+  for 185 ends that missed.
+* R52, top, judged after global routing. A step after the route stage's repair took out the hold
+  cells whose delay the slack of every path through them could spare in both modes, with 15 and
+  20 ps kept: 525 of 6,946 came out, and the repair of the ends that then missed (9) put 1,007 back.
+  Dropped.
+* R53, top, judged on the routed layout after the ECO. The cause: the router's hold repair keeps
+  slack in hand at ends that already meet its margin unless it is told to repair misses only,
+  which the ECO already was and the tree and route stages were not. With that option at the
+  tree and route stages of the top (``tools/hooks/repair_misses_only.tcl``), the tree stage added
+  2,532 functional and 194 shift hold cells (R50: 4,589 and 596), the route stage 767 (1,777),
+  and the ECO, which repairs to 10 ps on extracted parasitics, 1,991. The routed top holds 5,482
+  hold cells against 7,736 and 58,078 cells against 60,076. The checker's share fell the most
+  (``out_data`` 464 to 25, the gates in front of its registers 1,258 to 27); the PHY data into the
+  lanes (1,558), the flit and pass-through inputs (808 and 781), ``read_word`` (609) and the
+  checker's slot words (733) keep theirs. A sign-off run limited to slack and electrical on this
+  layout passed: setup +27.7 ps (the pass-through crossing ``west_data[56]`` to
+  ``east_data[56]``, on which the ECO had sized one repeater to a delay cell), hold +11.9 ps.
+  This is release 1.2's top.
+
 Before and after
 ----------------
 
