@@ -355,9 +355,10 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(call layout,pcs_top,do-6_report do-gds,BACK_END=1 FLOW_VARIANT=eco $(TOP_SETTINGS) $(TOP_BACK_END_SETTINGS))
 
 # The top's final GDS holds the routed lane's own GDS in the lanes' cell, which the flow leaves
-# empty.
+# empty. The rule names the released path itself, so that the checks of later releases, which
+# point TOP_GDS at their own layout, do not take this rule's inputs with it.
 TOP_GDS := $(TOP_FINAL)/pcs_top.gds
-$(TOP_GDS): $(ECO_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds flow/scripts/merge_block.py
+$(ECO_RESULTS)/pcs_top.gds: $(ECO_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds flow/scripts/merge_block.py
 	$(PYTHON_EXE) flow/scripts/merge_block.py $(ECO_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds pcs_lane $@
 
 # SIGN-OFF
