@@ -122,6 +122,7 @@ $(RECOVERY_ECO_RESULTS)/6_1_fill.odb: $(RECOVERY_TOP_RESULTS)/6_final.odb flow/p
 	$(call layout_script,flow/recovery/pcs_top/release_repeaters.tcl,ODB=$(RECOVERY_TOP_RESULTS)/6_1_fill.odb RELEASED_ODB=$(@D)/6_1_released.odb)
 	$(call layout_script,flow/pcs_top/eco.tcl,$(RECOVERY_ECO_SETTINGS) ECO_INPUT=$(@D)/6_1_released.odb ECO_OUTPUT=$@)
 	rm -f $(@D)/6_1_released.odb
+	cp $(BUILD_DIR)/eco.tcl.log $(@D)/eco.log
 	cp $(RECOVERY_TOP_RESULTS)/6_1_fill.sdc $(RECOVERY_ECO_RESULTS)/6_1_fill.sdc
 
 $(RECOVERY_ECO_RESULTS)/6_final.odb: $(RECOVERY_ECO_RESULTS)/6_1_fill.odb
@@ -193,12 +194,33 @@ abstract-check-recovery: $(TOP_VIEWS)/pcs_top.lef $(PIN_ORDERS)/pcs_top_pins.txt
 	  REFERENCE_PINS=$(PIN_ORDERS)/pcs_lane_pins.txt PINS=$(RECOVERY_ABSTRACT_DIR)/pcs_lane_pins.txt tclsh scripts/compare_abstracts.tcl
 
 # CELL CLASSES
-# Cells, area and workload power of both levels of release 1.2 by class and unit, against the
-# sign-off power runs.
+# Cells, area and workload power of both levels of release 1.2 by class, unit and hold repair
+# step, against the sign-off power runs. The hold repair steps are those of release 1.2's stage
+# logs: at the tree the functional repair, then the shift repair; at global routing one repair;
+# the top's ECO repairs shift hold, then functional hold, and logs a count only where it
+# inserted cells (RECOVERY_ECO_HOLD_STEPS names them for a given run).
+RECOVERY_BREAKDOWN_STAGES = $(RECOVERY_DIR)/breakdown/stages
+RECOVERY_ECO_HOLD_STEPS ?= {ECO func 1}
 cell-classes-recovery:
-	$(MAKE) --no-print-directory breakdown BREAKDOWN_TOP_ODB=$(RECOVERY_ECO_RESULTS)/6_final.odb \
-	  BREAKDOWN_LANE_ODB=$(RECOVERY_LANE_RESULTS)/6_final.odb \
+	$(MAKE) --no-print-directory breakdown BREAKDOWN_RELEASE=$(RECOVERY_DIR) \
+	  BREAKDOWN_TOP_ODB=$(RECOVERY_ECO_RESULTS)/6_final.odb BREAKDOWN_LANE_ODB=$(RECOVERY_LANE_RESULTS)/6_final.odb \
+	  BREAKDOWN_TOP_ECO_LOG=$(RECOVERY_ECO_RESULTS)/eco.log \
 	  BREAKDOWN_TOP_POWER=$(SIGNOFF_DIR)/pcs_top_recovery/power/instances.tsv \
 	  BREAKDOWN_LANE_POWER=$(SIGNOFF_DIR)/pcs_lane_recovery/power/instances.tsv \
 	  BREAKDOWN_TOP_REPORT=$(SIGNOFF_DIR)/pcs_top_recovery/report.json \
-	  BREAKDOWN_LANE_REPORT=$(SIGNOFF_DIR)/pcs_lane_recovery/report.json BREAKDOWN_DIR=$(RECOVERY_DIR)/breakdown
+	  BREAKDOWN_LANE_REPORT=$(SIGNOFF_DIR)/pcs_lane_recovery/report.json BREAKDOWN_DIR=$(RECOVERY_DIR)/breakdown \
+	  BREAKDOWN_TOP_STAGES="{$(RECOVERY_BREAKDOWN_STAGES)/pcs_top_base_3_place.holds - {{placement func rest}}} \
+	    {$(RECOVERY_BREAKDOWN_STAGES)/pcs_top_base_4_1_cts.holds $(RECOVERY_TOP)/logs/asap7/pcs_top/base/4_1_cts.log {{tree func 1} {tree shift 2}}} \
+	    {$(RECOVERY_BREAKDOWN_STAGES)/pcs_top_base_5_1_grt.holds $(RECOVERY_TOP)/logs/asap7/pcs_top/base/5_1_grt.log {{{global route} func 1}}} \
+	    {$(RECOVERY_BREAKDOWN_STAGES)/pcs_top_eco_6_final.holds $(RECOVERY_ECO_RESULTS)/eco.log {$(RECOVERY_ECO_HOLD_STEPS)}}" \
+	  BREAKDOWN_LANE_STAGES="{$(RECOVERY_BREAKDOWN_STAGES)/pcs_lane_base_3_place.holds - {{placement func rest}}} \
+	    {$(RECOVERY_BREAKDOWN_STAGES)/pcs_lane_base_4_1_cts.holds $(RECOVERY_LANE)/logs/asap7/pcs_lane/base/4_1_cts.log {{tree func 1} {tree shift 2}}} \
+	    {$(RECOVERY_BREAKDOWN_STAGES)/pcs_lane_base_5_1_grt.holds $(RECOVERY_LANE)/logs/asap7/pcs_lane/base/5_1_grt.log {{{global route} func 1}}} \
+	    {$(RECOVERY_BREAKDOWN_STAGES)/pcs_lane_elastic_reset_6_final.holds - {}}"
+	@echo "cell-classes-recovery: $(RECOVERY_DIR)/breakdown/breakdown.txt is runs/recovery_breakdown.rst's table"
+
+# PICTURE
+# The routed top of release 1.2, drawn as the released tops are.
+doc/images/pcs_top_recovery_routed.png: $(RECOVERY_ECO_RESULTS)/6_final.def scripts/draw_layout.tcl
+	mkdir -p $(@D)
+	$(call draw,$<,$@,$(KIT_LEFS) $(SRAM_LEF) $(RECOVERY_LANE_ROUTED_VIEWS)/pcs_lane.lef)
