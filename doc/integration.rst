@@ -277,11 +277,15 @@ package into ``build/link_epoch/handoff`` with the same files as release 1.0.
        396.7 Gb/s against 397.1, so its activity differs; the difference was not split by
        cause
 
-Changes in release 1.2 (not yet handed off)
--------------------------------------------
+Changes in release 1.2
+----------------------
 
-Release 1.2 is a new layout of both levels with release 1.1's function. Its sign-off layouts
-(R50) are judged, and its hand-off package has not been built yet.
+Release 1.2 is a new layout of both levels with release 1.1's function, handed off from the
+release run R54 (commit 9b92682) by ``make handoff-recovery`` in ``build/recovery/handoff``:
+GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF and stand-alone constraints of
+both levels, with the pin orders, the Gray pointer bus report and checksums (36 files).
+The hand-off check (``make handoff-check-recovery``) reads the package alone and agrees with
+sign-off at every level, mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -298,11 +302,14 @@ Release 1.2 is a new layout of both levels with release 1.1's function. Its sign
        cycle, and the chains keep their lengths in flops
    * - Timing views
      - written again from the new layouts, one corner a session. Worst func setup at SS is
-       +39.9 ps at the top and +14.9 ps in the lane; worst hold +13.8 ps and +13.5 ps. The lane's
+       +27.7 ps at the top and +14.9 ps in the lane; worst hold +11.9 ps and +13.5 ps. The lane's
        hold arcs at ``phy_rx_data`` are about 35 ps larger at FF than in release 1.1, because the
        lane keeps less of the PHY data's hold delay inside; the top holds the rest
    * - Power
-     - on the workload run, 5.06 mW a lane and 157.9 mW for the block (SRAMs estimated)
+     - on the workload run, 5.06 mW a lane (5.36 mW in release 1.1) and 157.8 mW for the block
+       (162.9 mW), SRAMs estimated
+   * - Cells
+     - 11,844 a lane (14,171) and 58,078 at the top (70,185): 152,830 in the block (183,553)
 
 Estimated or not checked
 ------------------------

@@ -680,9 +680,35 @@ it ran. The commit is the one whose files the run used.
      - +11.9 (sign-off)
      -
      -
-     -
-     - see release 1.2 record
+     - 8,874 (top)
+     - 9b92682
      - `release 1.2 <recovery.rst>`__
+   * - R54
+     - block (1.2)
+     - make signoff with --release on a clean checkout of release 1.2, empty build folder: lane and
+       top SIGNOFF PASS; every own check passes
+     - +14.9 (lane), +27.7 (top)
+     - 0
+     - +13.5 (lane), +11.9 (top)
+     -
+     - 0
+     - 2,478 (lane), 8,874 (top)
+     - 9b92682
+     - `release 1.2 <recovery.rst>`__
+   * - R55
+     - block (1.0, 1.1)
+     - make signoff-release-1.1 with --release on a clean checkout of 06ef507, empty build folder:
+       lane, top and ECO lane PASS, ECO top's audit timed out beside R54; its step run again: PASS;
+       every own check passes
+     - +34.1 (ECO top)
+     - 0
+     - +10.2 (ECO top)
+     -
+     - 0
+     - 9,672 (ECO top)
+     - 06ef507
+     - `release 1.2 <recovery.rst>`__
+
 
 The scan shift simulation is recorded in `scan shift <scan_shift.rst>`__.
 

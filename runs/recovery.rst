@@ -87,15 +87,15 @@ Before and after
 ----------------
 
 Cells by class, counted by ``scripts/report_cell_classes.tcl`` on the routed layouts of R43 and
-R50 (hold cells grouped by the pin their chain ends at; "other" holds the lock-up latches, the
+of the release run R54 (hold cells grouped by the pin their chain ends at; "other" holds the lock-up latches, the
 pass-through repeaters and the scan clock feed buffer). Taps are left out of the totals.
 
-.. list-table:: Lane
+.. list-table:: Lane (R54 equals R50)
    :header-rows: 1
 
    * - Class
      - Release 1.1 (R43)
-     - Release 1.2 (R50)
+     - Release 1.2 (R54)
    * - synthesized logic and registers
      - 9,857
      - 9,836
@@ -132,71 +132,96 @@ pass-through repeaters and the scan clock feed buffer). Taps are left out of the
 
    * - Class
      - Release 1.1 (R43)
-     - Release 1.2 (R50)
+     - R50
+     - Release 1.2 (R54)
    * - synthesized logic and registers
      - 35,534
      - 36,207
+     - 36,173
    * - hold, ending at D pins and ports
      - 6,602
      - 7,546
+     - 5,318
    * - hold, ending at scan inputs
      - 826
      - 190
+     - 164
    * - placement buffers
      - 21,032
      - 10,372
+     - 10,587
    * - port buffers
      - 2,708
      - 2,353
+     - 2,367
    * - clock tree
      - 802
+     - 766
      - 766
    * - scan enable tree
      - 1,468
      - 791
+     - 791
    * - repeaters, lock-up latches and other
      - 0
+     - 1,588
      - 1,588
    * - logic rebuilt by repair, ECO cells, ties
      - 1,213
      - 263
+     - 324
    * - cells
      - 70,185
      - 60,076
+     - 58,078
 
 .. list-table:: Block
    :header-rows: 1
 
    * - Figure
      - Release 1.1 (R43)
-     - Release 1.2 (R50)
+     - R50
+     - Release 1.2 (R54)
    * - cells (8 lanes and the top)
      - 183,553
      - 154,828
+     - 152,830
    * - hold cells
      - 31,348
      - 11,936
+     - 9,682
    * - lane workload power (mW)
      - 5.364
+     - 5.061
      - 5.061
    * - block workload power (mW, SRAMs estimated)
      - 162.86
      - 157.88
+     - 157.79
    * - top's own cells' power (mW)
      - 47.71
      - 45.06
+     - 44.98
    * - lane setup and hold (ps, sign-off)
      - +21.6, +9.3
+     - +14.9, +13.5
      - +14.9, +13.5
    * - top setup and hold (ps, sign-off)
      - +34.1, +10.2
      - +39.9, +13.8
+     - +27.7, +11.9
    * - static IR drop, lane and top (VDD)
      - 0.29%, 1.67% (VSS)
      - 0.30%, 1.56%
+     - 0.30%, 1.76%
    * - clock slew at TT, top (limit 60 ps)
      - 42.4 ps
      - 56.1 ps
+     - 56.2 ps
+
+Release 1.2's cells, cell area, workload power and leakage by class, unit and hold repair step,
+made from R54's layouts and sign-off power runs as the baseline was from R43's, are in
+`release 1.2 by class <recovery_breakdown.rst>`__.
 
 The lane's workload power fell by 0.30 mW: combinational power from 1.905 to 1.627 mW (the
 shift hold cells toggled with every flop behind them), clock power from 0.864 to 0.813 mW. The
@@ -211,26 +236,37 @@ static crossing and counted from the core clock's mean arrival, which rose from 
 264.7 ps. Raising the lane's setup margin of the repair from 10 to 25 ps moved the flow's
 figure by 1 ps only, because the path is a port buffer, one gate and a wire from the north pins
 to the rx registers. The 6.7 ps bought nothing, and are listed as open. The lane's hold slack
-rose from +9.3 to +13.5 ps. At the top setup rose from +34.1 to +39.9 ps and hold from +10.2 to
-+13.8 ps.
+rose from +9.3 to +13.5 ps.
+
+At the top, the layout of R50 held setup at +39.9 ps and hold at +13.8 ps. The released layout
+(R53, built again in R54) holds +27.7 ps and +11.9 ps, against release 1.1's +34.1 and +10.2.
+Its worst setup path is the pass-through crossing from ``west_data[56]`` to ``east_data[56]``,
+on which the ECO had sized one of the three repeaters into a delay cell (HB1xp67, 121 ps at SS)
+and added four buffers behind it; R50's ECO had sized seven repeaters so, on other bits. The
+6.4 ps below release 1.1 came with the change of R53, which took 2,254 hold cells out of the top,
+but no step of the plan named that loss before it, so it is listed as open.
 
 Open
 ----
 
-* The top's hold cells did not fall: 7,736 against 7,428. The aim was at most 3,714. The lock-up
-  latches took the scan-input cells from 826 to 190, but the cells at D pins and ports rose.
-  ``phy_rx_data`` into the lanes took 1,539 (1,192): the PHY data must outlast the rx tree of
-  the top and of the lane (about 140 ps at FF), and release 1.2's lane keeps less of that delay
-  inside, since its shift-mode padding of the same registers is gone. The block's count falls
-  from 31,348 to 11,936 cells all the same. The checker's clock gate branches and the framer's
-  ``read_word`` were not addressed (R47 tried one remedy). tb/pending lists the aim.
+* The top's hold cells fell from 7,736 (R50) to 5,482 (R53, R54), against 7,428 in release 1.1;
+  the aim was at most 3,714. Four attempts were made: copies of the checker's clock gates (R47),
+  the tree builder's useful skew (R51), taking out hold cells after global routing (R52), and
+  hold repair of misses only (R53, taken). What keeps the rest: the PHY data into the lanes
+  (1,558), which must outlast the rx tree of the top and of the lane (about 140 ps at FF) from a
+  budget that counts from the clock's source, since the top has no rx register of its own; the
+  flit and pass-through inputs with a minimum delay of 0 (808 and 781), captured by registers on
+  deep leaves of the core tree that the clock reaches about 40 ps after the reference register
+  at FF; the framer's ``read_word`` (609); and the checker's slot words (733). tb/pending lists
+  the aim. The block's hold cells fell from 31,348 to 9,682.
+* The top's setup slack is 6.4 ps under release 1.1's (see Margins); tb/pending lists it.
 * The shift-mode checks at the lanes' rx port registers' D pins (RV4) keep about 130 hold
   cells a lane.
-* The top's clock slew at TT rose from 42.4 to 56.1 ps, 3.9 ps under the limit, and its core_clk
-  skew from 45 to 62 ps (80 allowed). The cause was not traced.
-* Not run yet: ``make signoff`` on a clean checkout under the release bars, the hand-off package
-  and its check for release 1.2, and the sign-off of releases 1.0 and 1.1 again, which the
-  changed ``Makefile``, ``scripts/scan_chains.tcl`` and ``scripts/flat_timing.tcl`` call for.
+* In a build folder that ``make signoff`` of release 1.2 has used, make places release 1.0's top
+  again with the back-end settings when asked for its views, and release 1.0's ECO then stops
+  (R54, abstract check). Releases 1.0 and 1.1 build correctly from an empty folder (R55).
+* The top's clock slew at TT rose from 42.4 to 56.2 ps, 3.8 ps under the limit, and its core_clk
+  skew from 45 to 67 ps (80 allowed). The cause was not traced.
 
 Sign-off of R50
 ---------------
@@ -272,3 +308,106 @@ Own checks on R50
   63.3% in the lane and 53.7% at the top.
 * LEF and pin order of both levels against release 1.0's (``scripts/compare_abstracts.tcl``):
   26,656 and 2,742 abstract lines and 3,316 and 319 pin lines, none different.
+
+Release 1.2: ``make signoff`` on a clean checkout (R54)
+-------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release NUM_CORES=8`` ran once in the project's own place, a
+clean checkout of 9b92682 beside the locked limits, with an empty build folder. It built the
+patched synthesis of release 1.1, release 1.2's lane and top from it, the views of both levels,
+and the release 1.0 layouts that the abstract check compares against; then it ran the sign-off
+of both levels under the release bars and every own check. It started at 22:11 and ended at
+00:29. The layouts equal those of R53 (the same hold cell counts at every stage). The verdict
+lines::
+
+  SIGNOFF PASS pcs_lane_recovery: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pcs_top_recovery: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS  goals        5 of 5 items passed (top: placed_cells 58,078 at most 62,500, cell_area_um2 8,874.1
+                     at most 9,300, power_mw 157.79 at most 162.8)
+  PASS  record       17 of 17 items passed
+  make signoff: failed: handoff-recovery handoff-check-recovery abstract-check-recovery
+
+Both reports give ``release: true``. The lane's figures equal R50's; the top's stay within the
+recorded ones (``record`` passes). Mutants: lane 26 of 30 and 17 of 20 in control logic, top 28
+of 30 and 19 of 20; coverage: lane 99.2% of lines and 99.1% of branches, top 99.8% and 99.2%.
+
+The project's own checks in the same run:
+
+* Scan shift: lane 5 chains, 520 bits compared, longest chain 910; top 12 chains, 1,248 bits,
+  longest 999; block 52 chains, 5,408 bits.
+* Four-state runs on the patched RTL: pass.
+* Flat timing of the block (152,846 instances, no loaded net without parasitics): func SS setup
+  +29.4 ps and hold +39.9 ps, func FF setup +218.9 ps and hold +14.4 ps, shift SS setup +326.7
+  ps and hold +39.5 ps, shift FF setup +542.8 ps and hold +14.4 ps.
+* Gray pointer buses (32): delay at most 218.1 ps and skew 137.2 ps at SS, 100.0 and 67.6 ps at
+  FF. Clocks: insertion at SS rx 263.3 ps, tx 420.1 ps, core 530.9 ps; core_clk skew 49.2 ps over
+  the block.
+* Shares: SLVT 0% at each level and over the block's 152,830 cells; utilization 62.4% in the
+  lane and 53.7% at the top. IR shares: VDD 0.30% + 1.76% = 2.07%, VSS 0.30% + 1.74% = 2.03%,
+  against 0.5%, 2.5% and 3%.
+
+Three steps failed, on one fault of make: the released top's GDS rule was keyed on ``TOP_GDS``,
+which release 1.2's checks point at release 1.2's GDS, so that release 1.0's ECO and lane became
+inputs of release 1.2's GDS. The hand-off step therefore built release 1.0's lane and top, and
+release 1.0's ECO stopped on that top (``u_core_reset_sync.second_stage$*`` matched a tie cell
+too, see the abstract check below); the hand-off check and the abstract check then lacked their
+inputs. Commit 7b76a18 has the rule name the released path
+itself. The layouts that the failed step had built (release 1.0's top, and its lane from the
+tree on) were deleted from the build folder, and the three steps ran again on R54's build
+folder at 7b76a18 (the hand-off and its check from 00:33 to 00:47), with make told to take the patched source's description as old (``-o
+build/link_epoch/source/design.json``): ``make signoff`` writes that file again in every step,
+and its date put it a fraction of a second after the copied sources, which would otherwise have
+rebuilt release 1.2 from synthesis on. ``make signoff`` itself was not run a second time.
+
+* Hand-off (``make handoff-recovery``): 36 files in ``build/recovery/handoff`` with
+  ``SHA256SUMS``; the package check passed.
+* Hand-off check (``make handoff-check-recovery``): every level, mode and corner agrees with
+  sign-off (largest difference 13.5 ps, the top's func setup at SS, within 18.8 ps).
+* Abstract check: in R54's build folder make could not rebuild release 1.0's top as released.
+  Asked for release 1.0's top views, it placed the top again inside the flow's back-end stage
+  (with both corners loaded), and the tie cells then took other names, one of them
+  ``u_core_reset_sync.second_stage$_DFF_PP0__39064``, on which release 1.0's ECO stops; at 8
+  threads and at 6 alike. The target's own comparison (``scripts/compare_abstracts.tcl``, the
+  commands of ``make abstract-check-recovery``) was therefore run by hand against release 1.0's
+  files as rebuilt from the RTL in R55: top 26,656 LEF lines and 3,316 pin-order lines, lane 2,742
+  and 319, none different; pass. That make rebuilds release 1.0's top wrongly in a build folder
+  that ``make signoff`` of release 1.2 has used is listed as open.
+
+Releases 1.0 and 1.1 signed off again (R55)
+-------------------------------------------
+
+Against cbdda02 (release 1.1), release 1.2 changed these files that the builds of releases 1.0
+and 1.1 read: ``Makefile``, ``tools/tools.mk``, ``scripts/scan_chains.tcl`` and
+``scripts/flat_timing.tcl``; ``signoff/pending`` was removed and ``tb/pending`` added, which
+sign-off reads as the pending list; and make now also reads ``flow/recovery.mk`` and
+``scripts/breakdown.mk``, which define targets of their own only. So their sign-off ran again:
+``make signoff-release-1.1 SIGNOFF_FLAGS=--release NUM_CORES=8`` on a clean checkout of
+06ef507 with an empty build folder, from 20:30 to 23:58. Since then ``tools/tools.mk`` gained
+release 1.2's hook settings (dd44cfc), which no rule of releases 1.0 and 1.1 expands, and the
+``Makefile``'s rule for the released top's GDS names its path directly (7b76a18), the same file
+from the same inputs for both releases; neither was followed by another run of releases 1.0
+and 1.1.
+
+::
+
+  SIGNOFF PASS pcs_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS pcs_lane_elastic_reset: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL pcs_top_link_epoch (not signed off): 26 passed; failed: clocks, sdc, constrained, exceptions, record
+  make signoff: failed: signoff-epoch
+
+The ECO top's four failed checks are one: its timing audit had not finished after its 60
+minutes, while the release 1.2 run shared the machine (a load of 16 to 20 on 15 cores), and
+``record`` then missed the four figures that the audit gives. Every other figure equals the
+release's (lane +22.6 ps and +9.3 ps, top +36.2 ps and +12.3 ps, ECO lane +21.6 ps and +9.3 ps,
+ECO top +34.1 ps and +10.2 ps, block power 162.86 mW), and every own check passed: the reference
+netlist's equivalence, scan shift (52 chains), the four-state runs, flat timing, Gray buses and
+clocks, the shares, the hand-off package and its check, and the abstracts and pin orders against
+release 1.0's. ``make signoff-epoch SIGNOFF_FLAGS=--release`` then ran again on the same build, from 00:33 to
+01:25, with only R54's hand-off steps and a low-priority layout beside it::
+
+  SIGNOFF PASS pcs_top_link_epoch: 31 passed; not applicable: antenna, rebuilt, faults
+
+with the release's figures (setup +34.1 ps, hold +10.2 ps, 162.86 mW). So all four
+configurations of releases 1.0 and 1.1 passed under the release bars on 06ef507, the ECO top's
+in a second run of its own step.
