@@ -179,8 +179,14 @@ handoff-check-recovery:
 
 # Both levels of release 1.2 keep release 1.0's abstracts and pin orders. ABSTRACT_CASE damages
 # a copy of release 1.2's files, and the target must then fail.
+# Release 1.0 is built here in its own order (make views), so that its top is placed after the
+# routed lane's views are written. Taken as prerequisites, the views came after the placement,
+# the top's back-end call then placed it again with the back-end settings, and release 1.0's ECO
+# stopped on that layout (R54).
 RECOVERY_ABSTRACT_DIR = $(RECOVERY_DIR)/abstract
-abstract-check-recovery: $(TOP_VIEWS)/pcs_top.lef $(PIN_ORDERS)/pcs_top_pins.txt $(LANE_ROUTED_VIEWS)/pcs_lane.lef $(PIN_ORDERS)/pcs_lane_pins.txt
+abstract-check-recovery:
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory $(PIN_ORDERS)/pcs_top_pins.txt $(PIN_ORDERS)/pcs_lane_pins.txt
 	$(call recovery_make,$(RECOVERY_TOP)/views_routed/pcs_top.lef $(RECOVERY_DIR)/pin_orders/pcs_top_pins.txt $(RECOVERY_DIR)/pin_orders/pcs_lane_pins.txt)
 	$(MAKE) --no-print-directory $(RECOVERY_LANE_ROUTED_VIEWS)/pcs_lane.lef
 	mkdir -p $(RECOVERY_ABSTRACT_DIR)

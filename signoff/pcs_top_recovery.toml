@@ -1,6 +1,9 @@
 include = ["signoff/pcs_top.limits.toml", "signoff/pcs_top_bumps.toml"]
 design = "$build/link_epoch/source/design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
+# The top's timing audits took 61 minutes alone (R54), and one of release 1.1's timed out on a
+# shared machine (R55).
+patience = 2
 
 [vars]
 build = "build"
