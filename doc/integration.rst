@@ -281,9 +281,10 @@ Changes in release 1.2
 ----------------------
 
 Release 1.2 is a new layout of both levels with release 1.1's function, handed off from the
-release run R54 (commit 9b92682) by ``make handoff-recovery`` in ``build/recovery/handoff``:
+release run R56 (commit 7affd65) by ``make handoff-recovery`` in ``build/recovery/handoff``:
 GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF and stand-alone constraints of
-both levels, with the pin orders, the Gray pointer bus report and checksums (36 files).
+both levels, with the pin orders, the Gray pointer bus report and checksums (36 files). Every
+file but the two GDS equals that of the earlier release run R54 byte for byte.
 The hand-off check (``make handoff-check-recovery``) reads the package alone and agrees with
 sign-off at every level, mode and corner.
 

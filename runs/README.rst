@@ -686,7 +686,8 @@ it ran. The commit is the one whose files the run used.
    * - R54
      - block (1.2)
      - make signoff with --release on a clean checkout of release 1.2, empty build folder: lane and
-       top SIGNOFF PASS; every own check passes
+       top SIGNOFF PASS; scan shift, four-state, block checks and shares pass; hand-off, hand-off
+       check and abstract check fail on a make rule (mended in 7b76a18)
      - +14.9 (lane), +27.7 (top)
      - 0
      - +13.5 (lane), +11.9 (top)
@@ -707,6 +708,18 @@ it ran. The commit is the one whose files the run used.
      - 0
      - 9,672 (ECO top)
      - 06ef507
+     - `release 1.2 <recovery.rst>`__
+   * - R56
+     - block (1.2)
+     - make signoff with --release on a clean checkout of 7affd65, empty build folder: lane and top
+       SIGNOFF PASS, every own check passes, make signoff passes as a whole; layouts equal R54's
+     - +14.9 (lane), +27.7 (top)
+     - 0
+     - +13.5 (lane), +11.9 (top)
+     -
+     - 0
+     - 2,478 (lane), 8,874 (top)
+     - 7affd65
      - `release 1.2 <recovery.rst>`__
 
 

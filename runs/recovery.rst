@@ -1,4 +1,4 @@
-Release 1.2 layouts: area and power recovery (R44 to R50)
+Release 1.2 layouts: area and power recovery (R44 to R57)
 =========================================================
 
 Release 1.2 lays out release 1.1's function again in the released outlines and pins, with the
@@ -238,35 +238,76 @@ figure by 1 ps only, because the path is a port buffer, one gate and a wire from
 to the rx registers. The 6.7 ps bought nothing, and are listed as open. The lane's hold slack
 rose from +9.3 to +13.5 ps.
 
+The path's parts, from the sign-off reports of the ECO lane (R55) and of release 1.2's lane
+(R56), at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Release 1.1 (ps)
+     - Release 1.2 (ps)
+   * - core clock at the port registers' reference register
+     - 284.8
+     - 288.6
+   * - port buffer (BUFx3)
+     - 20.3
+     - 21.1
+   * - AO32x1 and wire to the D pin
+     - 33.4
+     - 34.6
+   * - setup time of the rx register
+     - 17.0
+     - 16.7
+   * - slack against the 800 ps bound
+     - +21.6
+     - +14.9
+
+About 4 ps come from the lane's core tree: its second level is a BUFx8 in release 1.2 and a
+BUFx12 in release 1.1, on the way to the registers whose mean arrival the port budget counts
+from. The rest is the two gates. A later layout can win it back by sizing those two cells on
+the cfg_marker_period bits and the second tree level, both at the lane's tree stage. That was not
+tried in this release.
+
 At the top, the layout of R50 held setup at +39.9 ps and hold at +13.8 ps. The released layout
 (R53, built again in R54) holds +27.7 ps and +11.9 ps, against release 1.1's +34.1 and +10.2.
 Its worst setup path is the pass-through crossing from ``west_data[56]`` to ``east_data[56]``,
 on which the ECO had sized one of the three repeaters into a delay cell (HB1xp67, 121 ps at SS)
 and added four buffers behind it; R50's ECO had sized seven repeaters so, on other bits. The
-6.4 ps below release 1.1 came with the change of R53, which took 2,254 hold cells out of the top,
-but no step of the plan named that loss before it, so it is listed as open.
+6.4 ps below release 1.1 came with the change of R53, which took 2,254 hold cells out of the top.
+No step of the plan named that loss before it. The plan now names it, with what it bought
+(`release 1.2 plan <recovery_plan.rst>`__, Margins), in a paragraph written after R53 and R54.
 
 Open
 ----
 
-* The top's hold cells fell from 7,736 (R50) to 5,482 (R53, R54), against 7,428 in release 1.1;
-  the aim was at most 3,714. Four attempts were made: copies of the checker's clock gates (R47),
-  the tree builder's useful skew (R51), taking out hold cells after global routing (R52), and
-  hold repair of misses only (R53, taken). What keeps the rest: the PHY data into the lanes
+* The top's hold cells fell from 7,736 (R50) to 5,482 (R53, R54, R56), against 7,428 in release
+  1.1; the aim was at most 3,714. Four attempts were made: copies of the checker's clock gates
+  (R47), the tree builder's useful skew (R51), taking out hold cells after global routing (R52),
+  and hold repair of misses only (R53, taken). What keeps the rest: the PHY data into the lanes
   (1,558), which must outlast the rx tree of the top and of the lane (about 140 ps at FF) from a
   budget that counts from the clock's source, since the top has no rx register of its own; the
   flit and pass-through inputs with a minimum delay of 0 (808 and 781), captured by registers on
   deep leaves of the core tree that the clock reaches about 40 ps after the reference register
   at FF; the framer's ``read_word`` (609); and the checker's slot words (733). tb/pending lists
   the aim. The block's hold cells fell from 31,348 to 9,682.
-* The top's setup slack is 6.4 ps under release 1.1's (see Margins); tb/pending lists it.
+* The lane's setup slack is 6.7 ps under release 1.1's (see Margins); tb/pending lists it.
 * The shift-mode checks at the lanes' rx port registers' D pins (RV4) keep about 130 hold
   cells a lane.
-* In a build folder that ``make signoff`` of release 1.2 has used, make places release 1.0's top
-  again with the back-end settings when asked for its views, and release 1.0's ECO then stops
-  (R54, abstract check). Releases 1.0 and 1.1 build correctly from an empty folder (R55).
-* The top's clock slew at TT rose from 42.4 to 56.2 ps, 3.8 ps under the limit, and its core_clk
-  skew from 45 to 67 ps (80 allowed). The cause was not traced.
+* The top's clock slew at TT rose from 42.4 to 56.2 ps, 3.8 ps under the limit. The 18 clock pins
+  over 50 ps are all on one leaf, ``clkbuf_leaf_91``, a BUFx8 that drives 18 registers of the
+  rx framer, the rx CRC and the tx framer near the north edge and the clock pin of the SRAM
+  ``u_replay_buffer.g_column[2].u_row0``. The tree script joins each SRAM clock pin to the leaf net
+  of the nearest register after the tree is built, and the SRAM's pin loads 25 fF, more than the
+  18 registers together, on a leaf that the tree builder sized without it. The next worst leaf
+  that carries an SRAM, a BUFx12, reaches 43 ps. Sizing the leaf up, or giving each SRAM a buffer
+  of its own, after the join would take the slew down; neither was tried. The core_clk skew over
+  the top rose from 45 to 67 ps (80 allowed), untraced.
+* Release 1.0's top back-end stages, in a build folder where release 1.0's lane was routed again
+  after the top was placed, still place the top again with the back-end settings, because the
+  flow's first stage reads the routed lane's views. ``make abstract-check-recovery`` now builds
+  release 1.0 in the order of ``make views`` and so does not meet it (R56); release 1.0's own
+  rules stay as released.
 
 Sign-off of R50
 ---------------
@@ -411,3 +452,39 @@ release 1.0's. ``make signoff-epoch SIGNOFF_FLAGS=--release`` then ran again on 
 with the release's figures (setup +34.1 ps, hold +10.2 ps, 162.86 mW). So all four
 configurations of releases 1.0 and 1.1 passed under the release bars on 06ef507, the ECO top's
 in a second run of its own step.
+
+Release 1.2: ``make signoff`` as a whole (R56)
+-----------------------------------------------
+
+Commit 7affd65 has ``make abstract-check-recovery`` build release 1.0 by ``make views`` before
+its comparison, so that release 1.0's top is placed after the routed lane's views exist, and
+gives release 1.2's top sign-off a patience of 2, since its timing audits took 61 minutes alone
+in R54. ``make signoff SIGNOFF_FLAGS=--release NUM_CORES=8`` then ran once in the project's own
+place, a clean checkout of 7affd65, with an empty build folder, from 02:45 to 04:20. Release
+1.0's layouts for the abstract check were rebuilt beside it in the same run. The verdict lines::
+
+  SIGNOFF PASS pcs_lane_recovery: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pcs_top_recovery: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS  goals        5 of 5 items passed
+  PASS  record       17 of 17 items passed
+  make signoff: every step passed
+
+Both reports give ``release: true``. Every figure of both reports equals R54's except the RTL
+simulation's run time, so the layouts are R54's: lane 11,844 cells, setup +14.9 ps and hold
++13.5 ps; top 58,078 cells, 8,874.1 um2, setup +27.7 ps and hold +11.9 ps; block 157.79 mW.
+The own checks of the same run:
+
+* Scan shift: lane 5 chains and 520 bits, top 12 chains and 1,248 bits, block 52 chains and
+  5,408 bits, longest chain 999; pass.
+* Four-state runs on the patched RTL (``resets``, ``line_errors``, ``resets_random_start``): pass.
+* Flat timing: func SS setup +29.4 ps and hold +39.9 ps, with the same figures as R54 at the
+  other corners and in shift mode; Gray buses at most 218.1 ps and 137.2 ps at SS; clocks pass.
+* Shares: SLVT 0% over the block's 152,830 cells. IR shares: VDD 0.30% + 1.76% = 2.07%, VSS
+  0.30% + 1.74% = 2.03%.
+* Hand-off: 36 files with ``SHA256SUMS``, package check passed. Hand-off check: every level, mode
+  and corner agrees with sign-off (largest difference 13.5 ps, the top's func setup at SS, within
+  18.8 ps).
+* Abstract check: top 26,656 LEF lines and 3,316 pin-order lines, lane 2,742 and 319, none
+  different from release 1.0's; pass.
+
+The README's picture was drawn again from this run's DEF and equals R54's pixel for pixel.

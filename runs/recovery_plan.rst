@@ -205,3 +205,12 @@ Setup and hold at each level are to stay at or above release 1.1's (lane +21.6 a
 top +34.1 and +10.2 ps). The repeaters are dont_touch, so the top's ECO can't speed up a slow
 crossing. Any margin that the new layouts give up is named in the run record with what it
 bought.
+
+The top gives up 6.4 ps of setup slack (+27.7 ps against +34.1 ps) for the hold repair of misses
+only at its tree and route stages (R53), which took 2,254 hold cells out of the routed top
+(7,736 to 5,482) and the block's workload power from 157.88 to 157.79 mW. With fewer hold cells
+placed early, the ECO repairs more ends on extracted parasitics, and on the worst path, the
+pass-through crossing from ``west_data[56]`` to ``east_data[56]``, it sized one repeater into a
+delay cell. This paragraph was written after R53 and R54 had shown the loss; the plan did not
+foresee it. The lane's 6.7 ps (+14.9 ps against +21.6 ps) bought nothing that the plan or the
+runs name, and stay open.
