@@ -721,6 +721,18 @@ it ran. The commit is the one whose files the run used.
      - 2,478 (lane), 8,874 (top)
      - 7affd65
      - `release 1.2 <recovery.rst>`__
+   * - R57
+     - block (1.0, 1.1)
+     - the steps of make signoff-release-1.1 with --release, one make call each, on a clean checkout
+       of 7affd65, empty build folder: lane, top, ECO lane and ECO top PASS; every own check passes
+     - +34.1 (ECO top)
+     - 0
+     - +10.2 (ECO top)
+     -
+     - 0
+     - 9,672 (ECO top)
+     - 7affd65
+     - `release 1.2 <recovery.rst>`__
 
 
 The scan shift simulation is recorded in `scan shift <scan_shift.rst>`__.

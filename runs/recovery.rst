@@ -488,3 +488,37 @@ The own checks of the same run:
   different from release 1.0's; pass.
 
 The README's picture was drawn again from this run's DEF and equals R54's pixel for pixel.
+
+Releases 1.0 and 1.1 signed off again on 7affd65 (R57)
+------------------------------------------------------
+
+Since R55, ``tools/tools.mk`` gained release 1.2's hook settings (dd44cfc), the ``Makefile``'s
+rule for the released top's GDS names its path directly (7b76a18), and ``flow/recovery.mk``
+changed its own abstract check (7affd65). So the sign-off of releases 1.0 and 1.1 ran again on
+a clean checkout of 7affd65 with an empty build folder of its own, as the steps of ``make
+signoff-release-1.1`` in their order, each a make call of its own, so that none of its four
+sign-offs ran beside R56's:
+
+* ``make views reset-eco reset-views epoch-eco NUM_CORES=8``, at low priority beside R56's
+  layouts, from 02:46 to 03:12;
+* the own checks, from 03:14 to 03:36: the reference netlist's equivalence (EQUIVALENT), scan
+  shift (lane 5 chains, top 12, block 52, longest 998), the four-state runs, flat timing, Gray
+  buses and clocks, the shares (SLVT 0%, 183,553 cells), the hand-off package (36 files) and the
+  abstracts and pin orders against release 1.0's (none different); all pass;
+* after R56's top sign-off had ended, ``signoff-lane``, ``signoff-reset``, ``signoff-top`` and
+  ``signoff-epoch`` with ``SIGNOFF_FLAGS=--release``, then the IR shares and the hand-off check,
+  from 04:02 to 06:13.
+
+::
+
+  SIGNOFF PASS pcs_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pcs_lane_elastic_reset: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS pcs_top_link_epoch: 31 passed; not applicable: antenna, rebuilt, faults
+  check_ir_share: passed
+  handoff-check: every level, mode and corner agrees with sign-off
+
+Every figure of the four reports equals R55's except the RTL simulation's run time: lane +22.6
+ps and +9.3 ps, top +36.2 ps and +12.3 ps, ECO lane +21.6 ps and +9.3 ps, ECO top +34.1 ps and
++10.2 ps with 70,185 cells, block 162.86 mW. ``make signoff-release-1.1`` was not called as one
+command on this commit; its steps were.
