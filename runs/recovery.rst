@@ -265,9 +265,9 @@ The path's parts, from the sign-off reports of the ECO lane (R55) and of release
 
 About 4 ps come from the lane's core tree: its second level is a BUFx8 in release 1.2 and a
 BUFx12 in release 1.1, on the way to the registers whose mean arrival the port budget counts
-from. The rest is the two gates. A later layout can win it back by sizing those two cells on
-the cfg_marker_period bits and the second tree level, both at the lane's tree stage. That was not
-tried in this release.
+from. The rest is the two gates. A later layout could try to win it back by sizing those two
+cells on the cfg_marker_period bits and the second tree level, both at the lane's tree stage.
+That was not tried in this release.
 
 At the top, the layout of R50 held setup at +39.9 ps and hold at +13.8 ps. The released layout
 (R53, built again in R54) holds +27.7 ps and +11.9 ps, against release 1.1's +34.1 and +10.2.
