@@ -230,16 +230,32 @@ shift hold cells toggled with every flop behind them), clock power from 0.864 to
 Margins
 -------
 
-The lane's setup slack fell from +21.6 to +14.9 ps. Its worst path is the same in both
-releases: ``cfg_marker_period`` into ``u_block_lock.marker_period``, bounded at 800 ps as a
-static crossing and counted from the core clock's mean arrival, which rose from 261.3 to
-264.7 ps. Raising the lane's setup margin of the repair from 10 to 25 ps moved the flow's
-figure by 1 ps only, because the path is a port buffer, one gate and a wire from the north pins
-to the rx registers. The 6.7 ps bought nothing, and are listed as open. The lane's hold slack
-rose from +9.3 to +13.5 ps.
+The lane's setup slack fell from +21.6 to +14.9 ps. An earlier version of this record named
+``cfg_marker_period`` as the worst path of both releases; that holds for release 1.1 only. The
+sign-off's slack items of R56 (the same as R54's) give:
 
-The path's parts, from the sign-off reports of the ECO lane (R55) and of release 1.2's lane
-(R56), at SS:
+::
+
+  release 1.2  setup/func/SS 0.014949 ns, rx_lane_read to u_deskew_fifo.head_found$_SDFF_PP0_/D
+  release 1.1  setup/func/SS 0.021634 ns, cfg_marker_period[6] to u_block_lock.marker_period[6]$_DFFE_PP_/D
+
+The deskew release input ``rx_lane_read`` into ``u_deskew_fifo.head_found`` had +24.9 ps in
+release 1.1 and has +14.9 ps now. Its path carries two delay cells that release 1.1's did not:
+the port buffer ``input93`` is an HB1xp67 (35.9 ps at SS, where release 1.1's BUFx3 took 21.8
+ps), made one by the tree stage's repair (a BUFx3 in ``3_place``, an HB1xp67 in ``4_cts``), and
+the global route stage's hold repair added ``hold1680``, another HB1xp67 (32.2 ps, where release
+1.1's hold buffer was a BUFx2 of 27.8 ps). Both come from the delay cells that release 1.2's
+lane repair may use from the tree on. The next path, the ``cfg_marker_period`` crossing, fell
+from +21.6 to +15.7 ps without any delay cell. It is bounded at 800 ps as a static crossing and
+counted from the core clock's mean arrival, which rose from 261.3 to 264.7 ps. Raising the lane's
+setup margin of the repair from 10 to 25 ps moved the flow's figure by 1 ps only, because that
+path is a port buffer, one gate and a wire from the north pins to the rx registers. So even
+without the delay cells the lane would stand 5.9 ps under release 1.1, for nothing that the plan
+or the runs name, and the margin is listed as open. The lane's hold slack rose from +9.3 to
++13.5 ps.
+
+The ``cfg_marker_period`` path's parts, from the sign-off reports of the ECO lane (R55) and of
+release 1.2's lane (R56), at SS:
 
 .. list-table::
    :header-rows: 1
@@ -247,9 +263,12 @@ The path's parts, from the sign-off reports of the ECO lane (R55) and of release
    * - Part of the path
      - Release 1.1 (ps)
      - Release 1.2 (ps)
-   * - core clock at the port registers' reference register
+   * - core clock at the launch register that the report names
      - 284.8
      - 288.6
+   * - input pin's wire
+     - 2.8
+     - 3.3
    * - port buffer (BUFx3)
      - 20.3
      - 21.1
@@ -261,13 +280,14 @@ The path's parts, from the sign-off reports of the ECO lane (R55) and of release
      - 16.7
    * - slack against the 800 ps bound
      - +21.6
-     - +14.9
+     - +15.7
 
-About 4 ps come from the lane's core tree: its second level is a BUFx8 in release 1.2 and a
-BUFx12 in release 1.1, on the way to the registers whose mean arrival the port budget counts
-from. The rest is the two gates. A later layout could try to win it back by sizing those two
-cells on the cfg_marker_period bits and the second tree level, both at the lane's tree stage.
-That was not tried in this release.
+About 4 ps come from the later core clock, in line with the mean arrival above. On the launch
+register's own path the tree's second level is a BUFx8 in release 1.2 and a BUFx12 in release
+1.1. The rest is the two gates. A later layout could try to win it back by keeping the delay
+cells off the port buffer of ``rx_lane_read``, by sizing the two cells on the cfg_marker_period
+bits, and by a faster core tree in the lane, all at the lane's tree stage. None of that was tried
+in this release.
 
 At the top, the layout of R50 held setup at +39.9 ps and hold at +13.8 ps. The released layout
 (R53, built again in R54) holds +27.7 ps and +11.9 ps, against release 1.1's +34.1 and +10.2.

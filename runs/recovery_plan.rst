@@ -212,5 +212,7 @@ only at its tree and route stages (R53), which took 2,254 hold cells out of the 
 placed early, the ECO repairs more ends on extracted parasitics, and on the worst path, the
 pass-through crossing from ``west_data[56]`` to ``east_data[56]``, it sized one repeater into a
 delay cell. This paragraph was written after R53 and R54 had shown the loss; the plan did not
-foresee it. The lane's 6.7 ps (+14.9 ps against +21.6 ps) bought nothing that the plan or the
-runs name, and stay open.
+foresee it. Of the lane's 6.7 ps (+14.9 ps against +21.6 ps), 0.8 ps are the two delay cells
+that the lane's hold repair put on the ``rx_lane_read`` input, now its worst path; the rest, on
+the ``cfg_marker_period`` crossing (+15.7 ps), bought nothing that the plan or the runs name,
+and stays open.
