@@ -1,20 +1,13 @@
 # MARGINS (ps)
 # At 10 ps of setup in hand, the hold repairs of the tree and global route stages spent the
 # deskew release input's setup on two delay cells that the routed lane did not need for hold
-# (R56: +14.9 ps, against release 1.1's +21.6 ps). The faster core tree below leaves the core to
-# rx and tx pointer links of shift mode 10 ps under a hold margin of 15 ps once routed, and 17
-# ps brings them back over release 1.1's lane.
+# (R56: +14.9 ps, against release 1.1's +21.6 ps). With 25 ps neither goes onto that path.
 export SETUP_SLACK_MARGIN = 25
-export HOLD_SLACK_MARGIN = 17
 
 # CLOCK TREE
 # The released tree script runs first, then the scan clock's feed to the south muxes is buffered.
-# The configuration crossing is bounded from the mean core clock arrival, so the lane's own share
-# of it shrinks with every ps of core tree latency. A BUFx16f root and trunk cells from BUFx8 up
-# take the mean arrival from 292 to 284 ps at SS.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/recovery/pcs_lane/cts.tcl
 export RELEASED_CTS_TCL = $(PROJECT_DIR)/flow/pcs_lane/cts.tcl
-export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} $(LAYOUT_CTS_OPTIONS)
 
 # SCAN CHAINS BY LEAF
 # The chains are stitched again by the leaves of the built tree, with lock-up latches between
