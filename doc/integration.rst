@@ -281,10 +281,9 @@ Changes in release 1.2
 ----------------------
 
 Release 1.2 is a new layout of both levels with release 1.1's function, handed off from the
-release run R56 (commit 7affd65) by ``make handoff-recovery`` in ``build/recovery/handoff``:
+release run R60 (commit 782e2ac) by ``make handoff-recovery`` in ``build/recovery/handoff``:
 GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF and stand-alone constraints of
-both levels, with the pin orders, the Gray pointer bus report and checksums (36 files). Every
-file but the two GDS equals that of the earlier release run R54 byte for byte.
+both levels, with the pin orders, the Gray pointer bus report and checksums (36 files).
 The hand-off check (``make handoff-check-recovery``) reads the package alone and agrees with
 sign-off at every level, mode and corner.
 
@@ -298,19 +297,19 @@ sign-off at every level, mode and corner.
    * - Scan chains
      - stitched again by clock leaf after the tree. The lane's five chains hold 909 or 910 flops
        and 63 lock-up latches (DLLx1, on the launching flop's leaf, transparent while its clock
-       is low); the top's twelve hold 998 or 999 flops and 49 latches. The ten quiet-time flops
-       of release 1.1 are now on the top's chains (11,985 scan flops). A latch adds no shift
-       cycle, and the chains keep their lengths in flops
+       is low); the top's twelve hold 998 or 999 flops and 46 latches. The ten quiet-time
+       flops of release 1.1 are now on the top's chains (11,985 scan flops). A latch adds no
+       shift cycle, and the chains keep their lengths in flops
    * - Timing views
      - written again from the new layouts, one corner a session. Worst func setup at SS is
-       +27.7 ps at the top and +14.9 ps in the lane; worst hold +11.9 ps and +13.5 ps. The lane's
+       +36.3 ps at the top and +16.6 ps in the lane; worst hold +10.3 ps and +13.1 ps. The lane's
        hold arcs at ``phy_rx_data`` are about 35 ps larger at FF than in release 1.1, because the
        lane keeps less of the PHY data's hold delay inside; the top holds the rest
    * - Power
-     - on the workload run, 5.06 mW a lane (5.36 mW in release 1.1) and 157.8 mW for the block
+     - on the workload run, 5.06 mW a lane (5.36 mW in release 1.1) and 158.1 mW for the block
        (162.9 mW), SRAMs estimated
    * - Cells
-     - 11,844 a lane (14,171) and 58,078 at the top (70,185): 152,830 in the block (183,553)
+     - 11,857 a lane (14,171) and 59,240 at the top (70,185): 154,096 in the block (183,553)
 
 Estimated or not checked
 ------------------------

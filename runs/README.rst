@@ -733,6 +733,44 @@ it ran. The commit is the one whose files the run used.
      - 9,672 (ECO top)
      - 7affd65
      - `release 1.2 <recovery.rst>`__
+   * - R58
+     - pcs_lane (1.2)
+     - scratch lanes from R56's placement: setup margin 25 ps (taken); port buffers off the
+       configuration inputs (fails port_buffers); ICGx3, larger clusters, a BUFx16f tree (+0.28
+       mW a lane, dropped); hold margins 17 to 25 ps; shift hold repair after global routing
+       (fails setup)
+     - +16.6 (setup margin 25, sign-off); +23.9 (with the BUFx16f tree)
+     - 0
+     - +13.1; +10.5
+     -
+     - 0
+     - 2,479 (lane)
+     - scratch, then 782e2ac
+     - `release 1.2 <recovery.rst>`__
+   * - R59
+     - block (1.2)
+     - make signoff with --release on a clean checkout of ec5203a; stopped in the lane's sign-off
+       after R58's full sign-off of the same lane failed record on power (5.359 against 5.061 mW)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ec5203a
+     - `release 1.2 <recovery.rst>`__
+   * - R60
+     - block (1.2)
+     - make signoff with --release on a clean checkout of 782e2ac, empty build folder: lane and top
+       SIGNOFF PASS, every own check passes, make signoff passes as a whole
+     - +16.6 (lane), +36.3 (top)
+     - 0
+     - +13.1 (lane), +10.3 (top)
+     -
+     - 0
+     - 2,479 (lane), 8,962 (top)
+     - 782e2ac
+     - `release 1.2 <recovery.rst>`__
 
 
 The scan shift simulation is recorded in `scan shift <scan_shift.rst>`__.

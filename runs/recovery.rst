@@ -1,4 +1,4 @@
-Release 1.2 layouts: area and power recovery (R44 to R57)
+Release 1.2 layouts: area and power recovery (R44 to R59)
 =========================================================
 
 Release 1.2 lays out release 1.1's function again in the released outlines and pins, with the
@@ -81,51 +81,109 @@ Runs
   checker's slot words (733) keep theirs. A sign-off run limited to slack and electrical on this
   layout passed: setup +27.7 ps (the pass-through crossing ``west_data[56]`` to
   ``east_data[56]``, on which the ECO had sized one repeater to a delay cell), hold +11.9 ps.
-  This is release 1.2's top.
+  It stayed release 1.2's top until the lane's change of R58 (R60).
+* R58, lane, judged on the routed lane by sign-off runs limited to slack and electrical. Each
+  try took the placed lane of R56 through the tree, routing and finishing in a scratch folder
+  (about a minute), so every figure below differs from R56 in that one change.
+
+  - Setup in hand for the repairs at 25 ps in place of 10: neither delay cell went onto the
+    ``rx_lane_read`` path, which rose from +14.9 to +32.7 ps. The worst path became the
+    ``cfg_marker_period`` crossing at +16.6 ps, and hold stayed at +13.1 ps.
+  - The crossing's own cells were already at their fastest: on the flow's parasitics no other
+    size of its port buffer, load mux or register in the lane's LVT and RVT rows was faster (the
+    AO32x2 lost 6 ps, the other buffers up to 10 ps). Without the port buffers the crossing rose
+    to +31.5 ps, but sign-off's electrical check then failed (``port_buffers``: 16 ports meet
+    logic with no buffer between), so that was dropped.
+  - The crossing is counted from the core clock's mean arrival, so the core tree's latency was
+    tried next, on the flow's parasitics. ICGx3 clock gates in place of ICGx1 took a level out
+    of each gated branch, but the tree builder balanced the rest to it (mean arrival 292.1 to
+    289.2 ps). Sink clusters of 30 made it later (299.6 ps). A BUFx16f root with trunk cells of
+    BUFx8 to BUFx16f made it 283.5 ps, and sign-off then gave setup +23.7 ps but hold +5.4 ps,
+    on the core to tx pointer links of shift mode at FF (``u_tx_fifo.write_pointer_gray`` into
+    ``u_sync_write_pointer``), which the tree stage had repaired to 15 ps on placement parasitics.
+  - Hold margin with that tree: 17 ps gave +23.9 ps of setup and +10.5 ps of hold with 557 hold
+    cells; 20 ps gave 1,106 hold cells and +19.9 ps of setup; 25 ps gave 2,831 hold cells.
+    Setup in hand for the shift-mode repair (3 ps of hold left) and a shift-mode hold repair
+    after global routing were also tried. The second put 872 hold cells in and missed functional
+    setup by 408 ps, so its guard on functional setup did not act (not traced further), and both
+    were dropped.
+
+  The three changes together (setup margin 25 ps, hold margin 17 ps and the BUFx16f tree,
+  commit ec5203a) went through a full sign-off of the scratch lane. Every check passed but
+  ``record``, on power, and the lock comparison, which has no locked copy in a scratch folder:
+
+  ::
+
+    setup/func/SS 0.023914 ns, hold 0.010536 ns (shift, FF), cells 12,018, hold cells 557
+    fail power_mw: 5.3586, recorded as 5.0607 (within 0.101)
+
+  The faster tree built its leaves from BUFx16f (186 of them) where the released tree has BUFx8
+  and BUFx4, and the clock tree's workload power rose from 0.769 to 1.020 mW. The tree alone,
+  at a hold margin of 15 ps, drew 5.345 mW. Sign-off's power check on the lane with the setup
+  margin alone gave 5.062 mW, against R56's 5.061 mW. So the 7 ps that the faster tree wins on
+  the configuration crossing cost 0.28 mW a lane, 2.3 mW over the block, and it was not taken.
+  Release 1.2 keeps the setup margin of 25 ps alone (782e2ac), with the released tree and hold
+  margin.
+
+* R59, block, ``make signoff`` under the release bars on a clean checkout of ec5203a. It was
+  stopped in the lane's sign-off once R58 had shown the lane's record failing on power; the
+  routed lane equalled R58's scratch lane with the three changes, netlist for netlist.
 
 Before and after
 ----------------
 
-Cells by class, counted by ``scripts/report_cell_classes.tcl`` on the routed layouts of R43 and
-of the release run R54 (hold cells grouped by the pin their chain ends at; "other" holds the lock-up latches, the
-pass-through repeaters and the scan clock feed buffer). Taps are left out of the totals.
+Cells by class, counted by ``scripts/report_cell_classes.tcl`` on the routed layouts of R43, of
+the release run R54 and of the final release run R60 (hold cells grouped by the pin their chain
+ends at; "other" holds the lock-up latches, the pass-through repeaters and the scan clock feed
+buffer). Taps are left out of the totals.
 
 .. list-table:: Lane (R54 equals R50)
    :header-rows: 1
 
    * - Class
      - Release 1.1 (R43)
-     - Release 1.2 (R54)
+     - R54
+     - Release 1.2 (R60)
    * - synthesized logic and registers
      - 9,857
      - 9,836
+     - 9,832
    * - hold, ending at D pins and ports
      - 895
      - 454
+     - 462
    * - hold, ending at scan inputs
      - 2,095
      - 71
+     - 61
    * - placement buffers
      - 497
      - 461
+     - 470
    * - port buffers
      - 300
+     - 302
      - 302
    * - clock tree
      - 347
      - 341
+     - 341
    * - scan enable tree
      - 146
+     - 267
      - 267
    * - lock-up latches, feed buffer and other
      - 18
      - 81
+     - 81
    * - logic rebuilt by repair, ties
      - 16
      - 31
+     - 41
    * - cells (sign-off ``placed_cells``)
      - 14,171
      - 11,844
+     - 11,857
 
 .. list-table:: Top's own cells
    :header-rows: 1
@@ -133,47 +191,58 @@ pass-through repeaters and the scan clock feed buffer). Taps are left out of the
    * - Class
      - Release 1.1 (R43)
      - R50
-     - Release 1.2 (R54)
+     - R54
+     - Release 1.2 (R60)
    * - synthesized logic and registers
      - 35,534
      - 36,207
      - 36,173
+     - 35,985
    * - hold, ending at D pins and ports
      - 6,602
      - 7,546
      - 5,318
+     - 5,094
    * - hold, ending at scan inputs
      - 826
      - 190
      - 164
+     - 285
    * - placement buffers
      - 21,032
      - 10,372
      - 10,587
+     - 11,814
    * - port buffers
      - 2,708
      - 2,353
      - 2,367
+     - 2,413
    * - clock tree
      - 802
      - 766
      - 766
+     - 760
    * - scan enable tree
      - 1,468
+     - 791
      - 791
      - 791
    * - repeaters, lock-up latches and other
      - 0
      - 1,588
      - 1,588
+     - 1,585
    * - logic rebuilt by repair, ECO cells, ties
      - 1,213
      - 263
      - 324
+     - 513
    * - cells
      - 70,185
      - 60,076
      - 58,078
+     - 59,240
 
 .. list-table:: Block
    :header-rows: 1
@@ -181,43 +250,53 @@ pass-through repeaters and the scan clock feed buffer). Taps are left out of the
    * - Figure
      - Release 1.1 (R43)
      - R50
-     - Release 1.2 (R54)
+     - R54
+     - Release 1.2 (R60)
    * - cells (8 lanes and the top)
      - 183,553
      - 154,828
      - 152,830
+     - 154,096
    * - hold cells
      - 31,348
      - 11,936
      - 9,682
+     - 9,563
    * - lane workload power (mW)
      - 5.364
      - 5.061
      - 5.061
+     - 5.062
    * - block workload power (mW, SRAMs estimated)
      - 162.86
      - 157.88
      - 157.79
+     - 158.10
    * - top's own cells' power (mW)
      - 47.71
      - 45.06
      - 44.98
+     - 45.27
    * - lane setup and hold (ps, sign-off)
      - +21.6, +9.3
      - +14.9, +13.5
      - +14.9, +13.5
+     - +16.6, +13.1
    * - top setup and hold (ps, sign-off)
      - +34.1, +10.2
      - +39.9, +13.8
      - +27.7, +11.9
+     - +36.3, +10.3
    * - static IR drop, lane and top (VDD)
      - 0.29%, 1.67% (VSS)
      - 0.30%, 1.56%
      - 0.30%, 1.76%
+     - 0.28%, 1.38%
    * - clock slew at TT, top (limit 60 ps)
      - 42.4 ps
      - 56.1 ps
      - 56.2 ps
+     - 53.2 ps
 
 Release 1.2's cells, cell area, workload power and leakage by class, unit and hold repair step,
 made from R54's layouts and sign-off power runs as the baseline was from R43's, are in
@@ -230,32 +309,29 @@ shift hold cells toggled with every flop behind them), clock power from 0.864 to
 Margins
 -------
 
-The lane's setup slack fell from +21.6 to +14.9 ps. An earlier version of this record named
-``cfg_marker_period`` as the worst path of both releases; that holds for release 1.1 only. The
-sign-off's slack items of R56 (the same as R54's) give:
+The lane's setup slack was +21.6 ps in release 1.1, +14.9 ps in R54 and R56, and is +16.6 ps
+in release 1.2's final layout (R60). The sign-off's slack items give:
 
 ::
 
-  release 1.2  setup/func/SS 0.014949 ns, rx_lane_read to u_deskew_fifo.head_found$_SDFF_PP0_/D
-  release 1.1  setup/func/SS 0.021634 ns, cfg_marker_period[6] to u_block_lock.marker_period[6]$_DFFE_PP_/D
+  release 1.2, R60  setup/func/SS 0.016575 ns, cfg_marker_period[12] to u_block_lock.marker_period[12]$_DFFE_PP_/D
+  release 1.2, R56  setup/func/SS 0.014949 ns, rx_lane_read to u_deskew_fifo.head_found$_SDFF_PP0_/D
+  release 1.1       setup/func/SS 0.021634 ns, cfg_marker_period[6] to u_block_lock.marker_period[6]$_DFFE_PP_/D
 
-The deskew release input ``rx_lane_read`` into ``u_deskew_fifo.head_found`` had +24.9 ps in
-release 1.1 and has +14.9 ps now. Its path carries two delay cells that release 1.1's did not:
-the port buffer ``input93`` is an HB1xp67 (35.9 ps at SS, where release 1.1's BUFx3 took 21.8
-ps), made one by the tree stage's repair (a BUFx3 in ``3_place``, an HB1xp67 in ``4_cts``), and
-the global route stage's hold repair added ``hold1680``, another HB1xp67 (32.2 ps, where release
-1.1's hold buffer was a BUFx2 of 27.8 ps). Both come from the delay cells that release 1.2's
-lane repair may use from the tree on. The next path, the ``cfg_marker_period`` crossing, fell
-from +21.6 to +15.7 ps without any delay cell. It is bounded at 800 ps as a static crossing and
-counted from the core clock's mean arrival, which rose from 261.3 to 264.7 ps. Raising the lane's
-setup margin of the repair from 10 to 25 ps moved the flow's figure by 1 ps only, because that
-path is a port buffer, one gate and a wire from the north pins to the rx registers. So even
-without the delay cells the lane would stand 5.9 ps under release 1.1, for nothing that the plan
-or the runs name, and the margin is listed as open. The lane's hold slack rose from +9.3 to
-+13.5 ps.
+In R56 the worst path was the deskew release input ``rx_lane_read`` into
+``u_deskew_fifo.head_found``, at +14.9 ps where release 1.1 had +24.9 ps. It carried two delay
+cells that release 1.1's did not: the port buffer ``input93`` was an HB1xp67 (35.9 ps at SS,
+where release 1.1's BUFx3 took 21.8 ps), made one by the tree stage's repair, and the global
+route stage's hold repair added ``hold1680``, another HB1xp67 (32.2 ps). Both came from hold
+repairs that kept only 10 ps of setup in hand and may use delay cells from the tree on, and the
+routed lane did not need them: at FF the path through ``hold1680`` kept +40.6 ps of hold in the
+functional mode and +33.2 ps in shift mode. With 25 ps in hand (R58) neither goes onto that path.
 
-The ``cfg_marker_period`` path's parts, from the sign-off reports of the ECO lane (R55) and of
-release 1.2's lane (R56), at SS:
+The worst path is now the ``cfg_marker_period`` crossing, which fell from +21.6 ps to +16.6 ps
+without any delay cell. It is bounded at 800 ps as a static crossing, counted from the core
+clock's mean arrival, so the lane keeps about 90 ps of it after its own core clock latency and
+the top's 420 ps. Its parts, from the sign-off reports of the ECO lane (R55) and of release 1.2's
+lane (R56), at SS:
 
 .. list-table::
    :header-rows: 1
@@ -282,12 +358,14 @@ release 1.2's lane (R56), at SS:
      - +21.6
      - +15.7
 
-About 4 ps come from the later core clock, in line with the mean arrival above. On the launch
-register's own path the tree's second level is a BUFx8 in release 1.2 and a BUFx12 in release
-1.1. The rest is the two gates. A later layout could try to win it back by keeping the delay
-cells off the port buffer of ``rx_lane_read``, by sizing the two cells on the cfg_marker_period
-bits, and by a faster core tree in the lane, all at the lane's tree stage. None of that was tried
-in this release.
+About 4 ps come from the later core clock. On the launch register's own path the tree's second
+level is a BUFx8 in release 1.2 and a BUFx12 in release 1.1. The rest is the two gates. R58 found
+no size of these cells that is faster, the sign-off refuses the port without its buffer, and
+only a faster core tree won the margin back, at 0.28 mW more a lane. Release 1.2 keeps the
+released tree and its power, so the crossing's 5.0 ps under release 1.1 are the price of that
+power, and the plan names the trade (`release 1.2 plan <recovery_plan.rst>`__, Margins). The
+marker period registers load only while the lane is disabled. The lane's hold slack rose from
++9.3 to +13.1 ps.
 
 At the top, the layout of R50 held setup at +39.9 ps and hold at +13.8 ps. The released layout
 (R53, built again in R54) holds +27.7 ps and +11.9 ps, against release 1.1's +34.1 and +10.2.
@@ -298,31 +376,43 @@ and added four buffers behind it; R50's ECO had sized seven repeaters so, on oth
 No step of the plan named that loss before it. The plan now names it, with what it bought
 (`release 1.2 plan <recovery_plan.rst>`__, Margins), in a paragraph written after R53 and R54.
 
+With release 1.2's final lane (R60) the top holds +36.3 ps and +10.3 ps, at or above release
+1.1's +34.1 and +10.2 ps, so its final layout gives up no margin. Only the lane's timing views
+changed, and the top's tree stage took another course with them: its repair took out 7,739 of
+the placement's buffers where R56's took out 8,414 and then 1,651 more in two later passes, which
+R60's log does not show. The top keeps 1,227 more placement buffers (11,814), its hold cells fell
+to 5,379, and its worst setup path is now the input ``pt_in_data[0]`` into
+``u_pass_through.west_data[0]``.
+
 Open
 ----
 
-* The top's hold cells fell from 7,736 (R50) to 5,482 (R53, R54, R56), against 7,428 in release
-  1.1; the aim was at most 3,714. Four attempts were made: copies of the checker's clock gates
-  (R47), the tree builder's useful skew (R51), taking out hold cells after global routing (R52),
-  and hold repair of misses only (R53, taken). What keeps the rest: the PHY data into the lanes
-  (1,558), which must outlast the rx tree of the top and of the lane (about 140 ps at FF) from a
-  budget that counts from the clock's source, since the top has no rx register of its own; the
-  flit and pass-through inputs with a minimum delay of 0 (808 and 781), captured by registers on
-  deep leaves of the core tree that the clock reaches about 40 ps after the reference register
-  at FF; the framer's ``read_word`` (609); and the checker's slot words (733). tb/pending lists
-  the aim. The block's hold cells fell from 31,348 to 9,682.
-* The lane's setup slack is 6.7 ps under release 1.1's (see Margins); tb/pending lists it.
+* The top's hold cells fell from 7,736 (R50) to 5,482 (R53, R54, R56) and 5,379 (R60), against
+  7,428 in release 1.1; the aim was at most 3,714. Four attempts were made: copies of the
+  checker's clock gates (R47), the tree builder's useful skew (R51), taking out hold cells after
+  global routing (R52), and hold repair of misses only (R53, taken). What keeps the rest, counted
+  on R54's layout: the PHY data into the lanes (1,558), which must outlast the rx tree of the top
+  and of the lane (about 140 ps at FF) from a budget that counts from the clock's source, since
+  the top has no rx register of its own; the flit and pass-through inputs with a minimum delay of
+  0 (808 and 781), captured by registers on deep leaves of the core tree that the clock reaches
+  about 40 ps after the reference register at FF; the framer's ``read_word`` (609); and the
+  checker's slot words (733). tb/pending lists the aim. The block's hold cells fell from 31,348 to
+  9,563.
 * The shift-mode checks at the lanes' rx port registers' D pins (RV4) keep about 130 hold
   cells a lane.
-* The top's clock slew at TT rose from 42.4 to 56.2 ps, 3.8 ps under the limit. The 18 clock pins
-  over 50 ps are all on one leaf, ``clkbuf_leaf_91``, a BUFx8 that drives 18 registers of the
-  rx framer, the rx CRC and the tx framer near the north edge and the clock pin of the SRAM
-  ``u_replay_buffer.g_column[2].u_row0``. The tree script joins each SRAM clock pin to the leaf net
-  of the nearest register after the tree is built, and the SRAM's pin loads 25 fF, more than the
-  18 registers together, on a leaf that the tree builder sized without it. The next worst leaf
-  that carries an SRAM, a BUFx12, reaches 43 ps. Sizing the leaf up, or giving each SRAM a buffer
-  of its own, after the join would take the slew down; neither was tried. The core_clk skew over
-  the top rose from 45 to 67 ps (80 allowed), untraced.
+* The top's clock slew at TT rose from 42.4 ps in release 1.1 to 56.2 ps in R56 and is 53.2 ps in
+  R60, 6.8 ps under the limit, at ``u_rx_framer.read_marker[7]``. In R56 the 18 clock pins over 50
+  ps were all on one leaf, ``clkbuf_leaf_91``, a BUFx8 that drives 18 registers of the rx framer
+  (``read_marker[7]`` among them), the rx CRC and the tx framer near the north edge and the clock
+  pin of the SRAM ``u_replay_buffer.g_column[2].u_row0``. The tree script joins each SRAM clock
+  pin to the leaf net of the nearest register after the tree is built, and the SRAM's pin loads 25
+  fF, more than the 18 registers together, on a leaf that the tree builder sized without it. The
+  next worst leaf that carries an SRAM, a BUFx12, reached 43 ps. Sizing the leaf up, or giving
+  each SRAM a buffer of its own, after the join would take the slew down. Timed on the flow's
+  parasitics of R56 with the leaf swapped for a BUFx12 in the timer alone, its worst pin read 46.4
+  ps in place of 57.0 ps (40.6 ps with a BUFx16f); no layout was made with it. The flat clock
+  report gives the top's own core_clk skew at SS as 30.0 ps in R56 and 34.9 ps in R60 (80 ps
+  allowed).
 * Release 1.0's top back-end stages, in a build folder where release 1.0's lane was routed again
   after the top was placed, still place the top again with the back-end settings, because the
   flow's first stage reads the routed lane's views. ``make abstract-check-recovery`` now builds
@@ -542,3 +632,52 @@ Every figure of the four reports equals R55's except the RTL simulation's run ti
 ps and +9.3 ps, top +36.2 ps and +12.3 ps, ECO lane +21.6 ps and +9.3 ps, ECO top +34.1 ps and
 +10.2 ps with 70,185 cells, block 162.86 mW. ``make signoff-release-1.1`` was not called as one
 command on this commit; its steps were.
+
+Release 1.2: ``make signoff`` on the final layouts (R60)
+--------------------------------------------------------
+
+Commit 782e2ac gives the lane's repairs 25 ps of setup in hand (R58). ``make signoff
+SIGNOFF_FLAGS=--release NUM_CORES=8`` then ran once in the project's own place, a clean checkout
+of 782e2ac, with an empty build folder, from 09:30 to 11:20. It rebuilt everything that R56
+did, release 1.0's layouts for the abstract check among them. The verdict lines::
+
+  SIGNOFF PASS pcs_lane_recovery: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pcs_top_recovery: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS  goals        5 of 5 items passed
+  PASS  record       17 of 17 items passed
+  make signoff: every step passed
+
+Both reports give ``release: true``. The routed lane equals R58's scratch lane with the setup
+margin alone, netlist for netlist. Figures of the two reports:
+
+* lane: 11,857 cells, 2,479.4 um2, 5.062 mW, setup +16.6 ps (the ``cfg_marker_period``
+  crossing), hold +13.1 ps (shift, FF), clock slew 35.6 ps at TT;
+* top: 59,240 cells, 8,962.5 um2, block 158.10 mW (goal at most 162.8), setup +36.3 ps, hold
+  +10.3 ps (the checker's ``g_slot[1].second_word`` into ``out_data``, at FF), clock slew 53.2 ps
+  at TT;
+* mutants: lane 26 of 30 and 17 of 20 in control logic, top 28 of 30 and 19 of 20; coverage:
+  lane 99.2% of lines and 99.1% of branches, top 99.8% and 99.2%.
+
+The own checks of the same run:
+
+* Scan shift: lane 5 chains and 520 bits, top 12 chains and 1,248 bits, block 52 chains and
+  5,408 bits, longest chain 999, 11,985 scan flops at the top; pass.
+* Four-state runs on the patched RTL (``resets``, ``line_errors``, ``resets_random_start``): pass.
+* Flat timing of the block (154,112 instances, no loaded net without parasitics): func SS setup
+  +28.0 ps and hold +33.6 ps, func FF +221.8 ps and +14.7 ps, shift SS +301.3 ps and +31.0 ps,
+  shift FF +529.9 ps and +13.7 ps.
+* Gray pointer buses (32): delay at most 218.0 ps and skew 144.0 ps at SS, 99.6 and 70.4 ps at
+  FF. Clocks: insertion at SS rx 263.8 ps, tx 443.0 ps, core 534.7 ps; core_clk skew 34.9 ps over
+  the block and 17.6 ps in a lane.
+* Shares: SLVT 0% over the block's 154,096 cells; utilization 62.5% in the lane and 53.7% at the
+  top. IR shares: VDD 0.28% + 1.38% = 1.66%, VSS 0.31% + 1.30% = 1.61%, against 0.5%, 2.5% and
+  3%.
+* Hand-off: 36 files with ``SHA256SUMS``, package check passed. Hand-off check: every level, mode
+  and corner agrees with sign-off; the largest difference is 6.6 ps in func mode (the top's hold
+  at SS, limit 18.8 ps) and 21.4 ps in shift mode (the top's setup at SS, limit 100 ps).
+* Abstract check: top 26,656 LEF lines and 3,316 pin-order lines, lane 2,742 and 319, none
+  different from release 1.0's; pass.
+
+The README's picture was drawn again from this run's DEF. Since R57 no file that the builds of
+releases 1.0 and 1.1 read has changed (782e2ac and ec5203a touched only
+``flow/recovery/pcs_lane/backend.mk``), so R57 stands for them.

@@ -212,7 +212,14 @@ only at its tree and route stages (R53), which took 2,254 hold cells out of the 
 placed early, the ECO repairs more ends on extracted parasitics, and on the worst path, the
 pass-through crossing from ``west_data[56]`` to ``east_data[56]``, it sized one repeater into a
 delay cell. This paragraph was written after R53 and R54 had shown the loss; the plan did not
-foresee it. Of the lane's 6.7 ps (+14.9 ps against +21.6 ps), 0.8 ps are the two delay cells
-that the lane's hold repair put on the ``rx_lane_read`` input, now its worst path; the rest, on
-the ``cfg_marker_period`` crossing (+15.7 ps), bought nothing that the plan or the runs name,
-and stays open.
+foresee it. The top of the final release run (R60), built with the final lane's views, holds
++36.3 ps and +10.3 ps, at or above release 1.1's.
+
+The lane gives up 5.0 ps of setup slack (+16.6 ps against +21.6 ps) on the ``cfg_marker_period``
+crossing, for its clock power. That crossing is bounded from the core clock's mean arrival, and
+its port buffer, load mux and register are at their fastest sizes, so only a faster core tree
+wins the 5.0 ps back. The one that did (a BUFx16f root with BUFx16f leaves, R58) drew 0.28 mW
+more a lane on the workload, 2.3 mW over the block. Release 1.2 keeps the released tree and its
+0.28 mW a lane. The two delay cells that the lane's hold repair had put on the ``rx_lane_read``
+input (R56) are gone, since the lane's repairs keep 25 ps of setup in hand. This was written
+after R56 and R58.
