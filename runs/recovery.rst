@@ -680,4 +680,7 @@ The own checks of the same run:
 
 The README's picture was drawn again from this run's DEF. Since R57 no file that the builds of
 releases 1.0 and 1.1 read has changed (782e2ac and ec5203a touched only
-``flow/recovery/pcs_lane/backend.mk``), so R57 stands for them.
+``flow/recovery/pcs_lane/backend.mk``), so R57 stands for them. After R60, ``tb/pending`` lost
+the lane's margin row and its top row was worded anew (e21f140). Sign-off reads that list for
+every configuration of all three releases, and no sign-off ran with the final list; the lock
+check alone passed with it, for release 1.2's lane and release 1.0's top.
