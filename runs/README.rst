@@ -771,6 +771,18 @@ it ran. The commit is the one whose files the run used.
      - 2,479 (lane), 8,962 (top)
      - 782e2ac
      - `release 1.2 <recovery.rst>`__
+   * - R61
+     - block (1.2)
+     - the sign-off of R60's lane and top again, under --release, with the pending list of c96275a:
+       both SIGNOFF PASS
+     - +16.6 (lane), +36.3 (top)
+     - 0
+     - +13.1 (lane), +10.3 (top)
+     -
+     - 0
+     - 2,479 (lane), 8,962 (top)
+     - c96275a
+     - `release 1.2 <recovery.rst>`__
 
 
 The scan shift simulation is recorded in `scan shift <scan_shift.rst>`__.

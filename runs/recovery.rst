@@ -1,4 +1,4 @@
-Release 1.2 layouts: area and power recovery (R44 to R59)
+Release 1.2 layouts: area and power recovery (R44 to R61)
 =========================================================
 
 Release 1.2 lays out release 1.1's function again in the released outlines and pins, with the
@@ -682,5 +682,14 @@ The README's picture was drawn again from this run's DEF. Since R57 no file that
 releases 1.0 and 1.1 read has changed (782e2ac and ec5203a touched only
 ``flow/recovery/pcs_lane/backend.mk``), so R57 stands for them. After R60, ``tb/pending`` lost
 the lane's margin row and its top row was worded anew (e21f140). Sign-off reads that list for
-every configuration of all three releases, and no sign-off ran with the final list; the lock
-check alone passed with it, for release 1.2's lane and release 1.0's top.
+every configuration of all three releases. Release 1.2's two sign-offs then ran again under
+the release bars with the final list, on R60's build folder at commit c96275a, one after the
+other, from 11:34 to 12:42 (R61, ``make signoff-recovery-lane signoff-recovery-top`` with
+make told to take the patched source's description as old)::
+
+  SIGNOFF PASS pcs_lane_recovery: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pcs_top_recovery: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports give ``release: true``, and every figure equals R60's except the RTL simulation's
+run time. The sign-off of releases 1.0 and 1.1 did not run with the final list; only the lock
+check did, for release 1.0's top, and passed.
