@@ -112,7 +112,7 @@ What one domain's reset alone does at the ports:
        The lanes see themselves disabled, so the link goes down and comes back, and lost data
        flits are replayed. The pass-through carries on.
    * - ``tx_rst_n``
-     - ``tx_flit_ready`` is low and ``phy_tx_data`` is zero. After release each lane sends its
+     - ``tx_flit_ready`` is low and ``phy_tx_data`` is zero from 16 ``tx_clk`` cycles in. After release each lane sends its
        marker first, the far end relocks and the lost flits are replayed.
    * - ``rx_rst_n[i]``
      - Lane i hunts again and the flit in progress is discarded. After it relocks, the lost flits

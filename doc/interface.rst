@@ -103,18 +103,22 @@ Transmit rules:
 * A half with ``tx_flit_last`` = 0 always starts a new flit. A first half that is still waiting
   for its second half is then discarded.
 * A half with ``tx_flit_last`` = 1 that has no first half before it is accepted and discarded.
-  This happens after a core or tx reset that fell between the halves of a flit.
+  This happens after a core reset that fell between the halves of a flit. A tx reset keeps a
+  held first half.
 * A flit is sent only once both of its halves are held. Gaps between or inside flits at
   ``tx_flit`` are therefore never seen on the line, where null flits fill the time.
 * New flits stall, with ``tx_flit_ready`` low once the input buffer is full, while 256 flits are
   unacknowledged or while the link is not in the RUN state.
+* Flits accepted and not yet sent at a link clear are kept and sent first after it. A core reset
+  discards them.
 
 Receive rules:
 
 * Only data flits that passed the CRC and sequence checks are delivered, each exactly once and
   in sequence order. Null flits, duplicates and flits with a bad CRC are never delivered.
 * The two halves of a flit are delivered in order, first half with ``rx_flit_last`` = 0.
-* The output holds two flits. A good, in-order flit that finds no room because ``rx_flit_ready``
+* The output holds two flits besides the last half of a flit that waits at ``rx_flit``. A good,
+  in-order flit that finds no room because ``rx_flit_ready``
   has been low is dropped and NAKed like a bad one, and arrives again by replay.
 * After a core reset that fell between the two halves of a delivered flit, the switch core
   discards the incomplete flit when the next first half arrives.
@@ -201,7 +205,8 @@ The register port is AXI4-Lite on ``cfg_clk`` with a 12-bit byte address and 32-
 * A write is taken once both its address and its data have arrived, in either order. The
   response follows. Byte strobes are honoured.
 * Every response is OKAY. Writes to read-only registers and to unmapped addresses are
-  ignored, and unmapped addresses read as 0.
+  ignored, and unmapped addresses read as 0. Bits that no field names read as 0 and ignore
+  writes. Address bits [1:0] are ignored.
 * A read and a write of the same register accepted in the same ``cfg_clk`` cycle: the read
   returns the value from before the write.
 * Configuration reaches the core domain only as levels. No register issues a one-cycle
@@ -273,7 +278,7 @@ Registers
      - CRC_ERRORS
      - RO
      - 0
-     - flits received with a bad CRC
+     - flits received with a bad CRC, in every link state and during the quiet time
    * - 0x02C
      - SEQ_GAPS
      - RO
@@ -288,7 +293,7 @@ Registers
      - NAKS_RECEIVED
      - RO
      - 0
-     - valid NAKs acted on
+     - valid NAKs, also those with nothing to replay
    * - 0x038
      - REPLAYS
      - RO
@@ -318,7 +323,8 @@ Registers
      - LINK_RESTARTS
      - RO
      - 0
-     - INIT received in RUN, and local restarts by LINK_RESTART
+     - clears in RUN (INIT, or INIT_ACK of another epoch), and each rise of LINK_RESTART in any
+       state
 
 Field rules:
 
@@ -326,8 +332,10 @@ Field rules:
   ``phy_tx_data`` bits and is held unlocked on receive, so the link goes down until the lane is
   enabled again. Data flits lost meanwhile are replayed. During a cfg reset every lane is seen as
   disabled, so a cfg reset alone takes the link down and brings it back with the default values.
-* LINK_RESTART holds the port in the INIT state while it is 1. The release starts a normal
-  link start. The link epoch that the INIT flits carry follows the specification (section Link
+  A change takes effect in each lane within 16 cycles of its ``rx_clk`` and ``tx_clk`` after the
+  write's response, or after ``cfg_rst_n`` falls.
+* Writing 1 to LINK_RESTART clears the port as a clear in RUN does, counting the discarded
+  flits in INIT_DROPPED, and holds it in INIT while it is 1. The release starts a normal link start. The link epoch that the INIT flits carry follows the specification (section Link
   start). In release 1.1 a restart advances it only if the port was in INIT_ACK or RUN, a cfg
   reset alone keeps it, and a cold start (``core_rst_n`` and ``cfg_rst_n`` asserted together)
   sets it to 0 and makes the port ignore every received flit for 1,023 ``core_clk`` cycles after
@@ -338,8 +346,8 @@ Field rules:
 * MARKER_PERIOD is taken by a lane's receiver only while that lane is disabled, and by the
   transmitter only while all lanes are disabled. To change it, clear LANE_ENABLE, write the
   period, and set LANE_ENABLE again. Values below 69, and even values, are not supported.
-* Counters are 32 bits and wrap. They count in the core domain and are cleared by a core
-  reset. A read returns the count at the ``cfg_clk`` edge that samples it. An event in the
+* Counters are 32 bits and wrap. They count in the core domain. Counters and LANE_ERRORS are
+  cleared only by a core reset and by COUNTER_CLEAR. A cfg reset keeps them. A read returns the count at the ``cfg_clk`` edge that samples it. An event in the
   same core cycle as that edge is not included.
 * LANE_ERRORS bits are set by the lane's status and stay set until COUNTER_CLEAR or a core
   reset.

@@ -90,10 +90,10 @@ byte b of half h is in bits [8(b-64h)+7 : 8(b-64h)].
      - sequence number of a data flit, 0 in a null flit
    * - [19:10]
      - ACK
-     - last data flit received in order (expected - 1)
+     - last data flit received in order (expected - 1), in ordinary flits
    * - [20]
      - NAK
-     - the receiver asks for a replay from ACK + 1
+     - the receiver asks for a replay from ACK + 1, in ordinary flits
    * - [21]
      - DATA
      - 1 for a data flit, 0 for a null flit
@@ -193,8 +193,8 @@ A cold start loses the port's history, so the epoch starts again from 0 and the 
 which of its epochs the far end still echoes. The port therefore ignores every received flit for
 a quiet time of 1,023 core cycles (963 ns), which starts when the synchronized core reset of a
 cold start is released, three to four cycles after ``core_rst_n`` rises. A core reset alone
-during the quiet time holds the count, so the quiet time ends later. The port sends INIT flits
-meanwhile. The quiet time must be longer than the line's round trip, from this port's transmit
+during the quiet time holds the count, so the quiet time ends later. A cfg reset alone does not
+affect the quiet time. The port sends INIT flits meanwhile. The quiet time must be longer than the line's round trip, from this port's transmit
 framer through both PHYs and the far end's receive and transmit paths back to this port's
 receiver. A port of this design takes about 25 ns from the transmit framer to ``phy_tx_data``
 (up to 16 words in the tx FIFO) and about 45 ns from ``phy_rx_data`` to the sequencer (the
@@ -237,9 +237,13 @@ Only flits with a good CRC are looked at. Nothing in a flit with a bad CRC is ac
 * A bad CRC, a gap or an accepted flit that finds no room drops the flit and schedules one NAK,
   if the NAK is armed. Scheduling disarms it. The NAK is re-armed when the expected flit is
   accepted, or NAK_TIMEOUT core cycles after the NAK was sent.
-* Every flit sent carries ACK = expected - 1. A scheduled NAK is sent as NAK = 1 on the next
-  flit of any kind.
+* Every ordinary flit sent carries ACK = expected - 1. ACK and NAK are read only from ordinary
+  flits, and are free in INIT and INIT_ACK flits. A scheduled NAK is sent as NAK = 1 on the next
+  flit of any kind. Accepting the expected flit also cancels a scheduled NAK that has not been
+  sent.
 * In INIT no NAK is scheduled, since nothing is expected yet. A clear cancels a scheduled NAK.
+* Flits already accepted are delivered after a clear. In RUN the ECHO of received flits is not
+  checked.
 
 Sender
 ~~~~~~
@@ -430,7 +434,7 @@ edges to pass the top's reset synchronizer and pipe, and each lane's elastic buf
 six of its own edges later, so a marker in that window is written by some lanes and missed by
 others. The lanes that took it then wait for the others' next marker, their deskew FIFOs fill,
 and that failed release is counted like any other. The alignment then comes one marker period
-later.
+later. A cold start adds 0 or 1.
 
 A single lane's loss of lock or rx reset adds exactly 1 when no other lane's markers arrive more
 than one word ahead of that lane's, and exactly 2 when another lane's markers arrive two words
@@ -650,12 +654,12 @@ broadcast) and 100 ps of skew between that flop and the lanes' registers, so the
 time. The common read closes the release loop: 160 ps from the lane flags to the lane pins,
 450 ps at the top for the AND tree and the broadcast across half the row, and 303 ps left in the
 lane to its registers, so its input delay is 610 ps. The cfg inputs are static while they are
-used and are bounded as crossings at 800 ps from the top's cfg_clk register to the lane's
-register. The top's registers sit at the middle of the north edge, about 200 um of buffered wire
-from the outer lanes, and the lane's rx registers about 130 um below its north pins. The top
-reaches the outer lanes' pins in about 400 ps at SS and the lane its rx registers in about
-360 ps, so the top takes 420 ps of the bound and the lane 380 ps (its input delay on these pins
-is 420 ps). The lane number is tied at the top and keeps the earlier 300 ps.
+used and are bounded as crossings at 800 ps from the top's register to the lane's register. The
+top's registers are about 200 um of buffered wire from the outer lanes, which the top reaches in
+about 400 ps at SS, so the top takes 420 ps of the bound, and that is the lane's input delay on
+these pins. The input delay counts from the mean core clock arrival, so after the lane's own core
+clock latency (about 290 ps at SS) the lane keeps about 90 ps of the 800 ps bound. The lane
+number is tied at the top and keeps the earlier 300 ps.
 
 Floorplan
 ---------
