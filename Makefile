@@ -264,7 +264,7 @@ endef
 
 ci:
 	$(call timed,function)
-	$(call timed,function-epoch)
+	$(call timed,function-fixes)
 	$(call timed,four-state)
 	$(call timed,place-lane)
 	$(call timed,check-lane)
@@ -413,6 +413,7 @@ include flow/patched_source.mk
 include flow/elastic_reset.mk
 include flow/link_epoch.mk
 include flow/link_epoch_reference.mk
+include flow/port_fixes.mk
 include flow/recovery.mk
 include scripts/breakdown.mk
 

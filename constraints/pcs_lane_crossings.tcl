@@ -42,7 +42,7 @@ set_false_path -hold -to $reset_clears
 
 # CONFIGURATION INPUTS
 # The lane enable crosses into rx and tx through synchronizers, the marker period is copied only
-# while the lane is disabled, and the lane number is tied at the top.
+# while the lane is not running, and the lane number is tied at the top.
 set cfg_inputs [get_ports {cfg_lane_enable cfg_marker_period* cfg_lane_id*}]
 # Configuration crossing into the lane's clocks
 set_max_delay 800.0 -ignore_clock_latency -from $cfg_inputs

@@ -62,11 +62,12 @@ set core_outputs [get_ports {rx_lane_data* rx_lane_marker rx_lane_valid rx_lane_
 set_output_delay {*}$core_outside -max 753.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
-# Configuration inputs come from cfg_clk registers at the top. cfg_clk does not enter the lane, and
-# every cfg_clk edge is a core_clk edge, so they are launched on core_clk. Their paths into the
-# lane are bounded as crossings at 800, of which the top's broadcast from the middle of the north
-# edge takes 420 and the lane's own run from its north pins to its rx registers 380. The lane
-# number is tied at the top and keeps 300.
+# Configuration inputs come from cfg_clk and core_clk registers at the top. cfg_clk does not enter
+# the lane, and every cfg_clk edge is a core_clk edge, so they are launched on core_clk. Their
+# paths into the lane are bounded as crossings at 800, of which the top's broadcast takes 420.
+# This input delay counts from the mean core clock arrival, so after the lane's own core clock
+# latency (about 290 ps at SS) the lane keeps about 90 ps of the bound. The lane number is tied
+# at the top and keeps 300.
 set cfg_inputs [get_ports {cfg_lane_enable cfg_marker_period*}]
 set_input_delay {*}$core_outside -max 420.0 $cfg_inputs
 set_input_delay {*}$core_outside -min 0.0 $cfg_inputs

@@ -14,14 +14,25 @@ set_max_delay 800.0 -ignore_clock_latency -to $reset_clears
 set_false_path -hold -to $reset_clears
 
 # LANE CONFIGURATION
-# The lane enable and marker period leave cfg_clk registers for the lanes' rx and tx clocks,
-# where the enable is synchronized and the period copied only while the lane is disabled. Of the
-# crossing's 800 ps bound to the lane's register, the lane keeps 380 behind its pins.
+# The lane enable leaves a cfg_clk register and the line's marker period a core_clk register for
+# the lanes' rx and tx clocks, where the enable is synchronized and the period copied only while
+# the lane is not running. The top takes 420 ps of the crossing's 800 ps bound. The lane's input
+# delay on these pins counts from the mean core clock arrival, so after the lane's own core clock
+# latency (about 290 ps at SS) about 90 ps of the bound are left inside the lane.
 set lane_configuration [get_pins {u_lane*/cfg_lane_enable u_lane*/cfg_marker_period*}]
 # Configuration crossing into the lanes' clocks, the top's share
 set_max_delay 420.0 -ignore_clock_latency -to $lane_configuration
 # Configuration crossing, no hold relation to the lanes' clocks
 set_false_path -hold -to $lane_configuration
+
+# LANE HOLD
+# The registered all-lanes-disabled flag enters tx_clk through a sync_cell, ahead of the tx reset
+# pipe.
+set lanes_off_synchronizer [get_cells u_sync_lanes_off.first_stage*]
+# Level into a two-flop synchronizer
+set_max_delay 800.0 -ignore_clock_latency -to $lanes_off_synchronizer
+# Level into a two-flop synchronizer, no hold relation between the clocks
+set_false_path -hold -to $lanes_off_synchronizer
 
 # LANE RESETS
 # Each lane takes the registered core and tx resets into the other side of its FIFOs through

@@ -33,19 +33,25 @@ Clocks and resets
      - in
      - active low, asynchronous assertion; minimum length 50 ns each
 
-The effect of each reset alone is given in the specification (section Resets). While a
-domain is in reset, no port behind it accepts a transfer:
+The effect of each reset alone is given in the specification (section Resets). Each port is
+closed by a register in its own clock, which is cleared at the first rising edge of that clock
+after the port's reset pin falls. A transfer at that edge completes as usual (a core reset then
+discards it with the rest of the port's state, and a tx reset keeps a held first half). From the
+next edge on, no port behind a domain in reset accepts a transfer. A pin that falls within the
+register's setup time can leave it metastable, and it then has a whole cycle to settle before
+the switch core and the logic behind the port sample it.
 
-* ``tx_flit_ready`` is low while ``core_rst_n`` or ``tx_rst_n`` is asserted, and until both
+* ``tx_flit_ready`` is low until ``core_rst_n`` and ``tx_rst_n`` are both released and both
   synchronized releases have reached the core domain.
-* ``rx_flit_valid`` is low while ``core_rst_n`` is asserted.
-* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while ``cfg_rst_n`` is
-  asserted and until its release is synchronized.
+* ``rx_flit_valid`` is low until the release of ``core_rst_n`` is synchronized.
+* ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
+  are low until the release of ``cfg_rst_n`` is synchronized.
 * ``pt_out_valid`` and ``pt_out_data`` are not reset. The pass-through keeps its latency of
   exactly 2 cycles through a core reset, because it carries another port group's traffic.
 
 A core reset alone leaves the receive side of every lane running. In release 1.1 every lane
-stays locked through it, so STATUS reads LANE_LOCKED = 0xFF once the release has reached the
+stays locked through it, unless the reset makes it take a new MARKER_PERIOD (see the field
+rules), so STATUS reads LANE_LOCKED = 0xFF once the release has reached the
 register port. In release 1.0 a lane could report an overflow at the reset, hunt and relock, so
 LANE_LOCKED could read less than 0xFF for some microseconds after it.
 
@@ -108,7 +114,8 @@ Transmit rules:
 * A flit is sent only once both of its halves are held. Gaps between or inside flits at
   ``tx_flit`` are therefore never seen on the line, where null flits fill the time.
 * New flits stall, with ``tx_flit_ready`` low once the input buffer is full, while 256 flits are
-  unacknowledged or while the link is not in the RUN state.
+  unacknowledged or while the link is not in the RUN state. While every lane is disabled
+  ``tx_flit_ready`` is low, as in a tx reset.
 * Flits accepted and not yet sent at a link clear are kept and sent first after it. A core reset
   discards them.
 
@@ -146,7 +153,10 @@ PHY interface
      - lane i in bits [64i+63:64i], word aligned, bit 0 first on the line
 
 One 64-bit word moves on each lane in every cycle of its clock. ``phy_tx_data`` is all zero
-before the first start after a reset and on a disabled lane.
+on a disabled lane and before the common start, which comes 64 ``tx_clk`` cycles after the
+transmit path's synchronized release from a core or tx reset or from the hold while every lane
+is disabled, about 70 cycles after the pin or the enabling write. The first word
+on every lane after the start is a marker with count 0.
 
 Pass-through
 ------------
@@ -209,6 +219,8 @@ The register port is AXI4-Lite on ``cfg_clk`` with a 12-bit byte address and 32-
   writes. Address bits [1:0] are ignored.
 * A read and a write of the same register accepted in the same ``cfg_clk`` cycle: the read
   returns the value from before the write.
+* A cfg reset abandons a transaction under way, so the master must be reset with the port or
+  have no transaction outstanding.
 * Configuration reaches the core domain only as levels. No register issues a one-cycle
   command, so neither a cfg reset nor a core reset alone can cause an unwritten action.
 
@@ -343,9 +355,11 @@ Field rules:
   and there was no quiet time.
 * COUNTER_CLEAR holds every counter and sticky bit at zero while it is 1. An event in the same
   cycle is lost.
-* MARKER_PERIOD is taken by a lane's receiver only while that lane is disabled, and by the
-  transmitter only while all lanes are disabled. To change it, clear LANE_ENABLE, write the
-  period, and set LANE_ENABLE again. Values below 69, and even values, are not supported.
+* MARKER_PERIOD is taken by the transmitter and by every lane's receiver together, while all
+  eight lane enables are 0 or the core is in reset. A value written at any other time
+  waits in the register until then, and a tx or rx reset alone does not take it. The registers
+  of the typical start-up are therefore taken at the core reset's release. To change the period
+  of a running link, clear LANE_ENABLE, write the period, and set LANE_ENABLE again. Values below 69, and even values, are not supported.
 * Counters are 32 bits and wrap. They count in the core domain. Counters and LANE_ERRORS are
   cleared only by a core reset and by COUNTER_CLEAR. A cfg reset keeps them. A read returns the count at the ``cfg_clk`` edge that samples it. An event in the
   same core cycle as that edge is not included.
@@ -369,7 +383,7 @@ Where requests meet
    * - NAK in a flit with a bad CRC
      - Never acted on
    * - Replay timer expiry in the same cycle as a valid NAK
-     - The NAK wins, and the timer restarts with the replay
+     - The NAK wins, and the timer is held until the first replayed flit starts
    * - New flit ready while a replay is pending
      - The replay goes first
    * - INIT received in RUN

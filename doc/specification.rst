@@ -255,8 +255,11 @@ Sender
   in flight and then takes precedence over new flits. A NAK during a replay rolls back again. A
   valid NAK with a = next - 1 has nothing to replay and only acts as an ACK.
 * The replay timer counts core cycles while flits are unacknowledged and restarts when oldest
-  advances or a replay starts. One cycle after it reaches REPLAY_TIMEOUT it starts a replay from
-  the oldest flit, which covers a lost NAK and a lost tail of flits.
+  advances. From a rollback, by NAK or by the timer, it is held at zero and cannot expire until
+  the first replayed flit starts, or until no flit is left unacknowledged, and counts from
+  there. One cycle after it reaches REPLAY_TIMEOUT it starts a
+  replay from the oldest flit, which covers a lost NAK and a lost tail of flits. Every timer
+  replay therefore sends at least the oldest flit, at any value of REPLAY_TIMEOUT.
 * New flits stall while 256 flits are unacknowledged, which is the size of the replay buffer.
 * Replayed flits carry the current ACK and NAK, so their CRC is computed afresh.
 
@@ -466,9 +469,15 @@ The framer writes one half to all eight lanes in every cycle in which the regist
 their almost-full flags allows it. A data flit starts only when both of its halves are held,
 and a null flit fills every slot that has nothing else, so the tx FIFOs never run dry. Marker
 slots come every M words, counted in writes. While all eight lane enables are 0, and during a
-core or tx reset, the framer copies MARKER_PERIOD and holds its marker grid at the start. The
-flit in flight is finished and filler words keep the FIFOs fed, and the first slot after the
-hold is a marker with count 0, so the far end can lock at once on the new period.
+core or tx reset, the framer holds its marker grid at the start and writes nothing to the lanes.
+The words in its line stages are dropped. Outside a core reset the flit in flight is finished,
+so that its second half still reaches the replay buffer. While all eight lane enables are 0 the
+transmit path is also held as in a tx reset, so the tx FIFOs are emptied and the common start is armed again. The
+first slot after the hold is a marker with count 0, and it is the first word on every lane after
+the next start, so the far end can lock at once on the new period.
+
+The framer takes MARKER_PERIOD while all eight lane enables are 0 or the core is in reset, and
+every lane's receiver takes the framer's value at those times too (section Crossings).
 
 A replayed flit starts only when both replay rows hold it, and its second half then always goes
 in the next slot. A long replay therefore runs at one flit every 4 core cycles, with a null flit
@@ -556,9 +565,14 @@ Crossings
   of 0.8 ns, and its bit-to-bit skew must stay under 250 ps at both corners.
 * Lane status (lock, lane number error, tx underflow) reaches the core domain through
   synchronizers, as levels.
-* The lane enable reaches the rx and tx domains through a synchronizer. MARKER_PERIOD is copied
-  into an rx register only while that synchronized enable is low, so it is static whenever the
-  lane runs.
+* The lane enable reaches the rx and tx domains through a synchronizer. The framer's copy of
+  MARKER_PERIOD goes to every lane, which copies it into an rx register only while the lane is
+  not running, that is while its synchronized enable is low or the rx side of its elastic buffer
+  is held by an rx or core reset. The framer's copy changes only while every lane is disabled or
+  the core is in reset, when every receiver copies it too. It is therefore static whenever a lane
+  runs, and the transmitter and the receivers never run on different periods.
+* The registered flag that all eight lane enables are 0 reaches the tx domain through a
+  synchronizer, where it holds the tx reset pipe.
 * ``cfg_clk`` and ``core_clk`` are timed together as related clocks, with no synchronizers.
   Counters and events live in the core domain and are read by cfg as levels. A cfg write
   reaches the core as a level and never as a strobe or toggle.
@@ -588,7 +602,8 @@ reading before the write pointer can return to zero.
        the rx sides of the elastic buffers are reset. The tx start drops, so the line sends
        zeros and the far end loses lock. After release the port starts the link from INIT.
        ``tx_flit_ready`` and ``rx_flit_valid`` are low. The registers and the pass-through
-       are not affected, and every lane keeps its block lock. In release 1.0 a lane could
+       are not affected, and every lane keeps its block lock unless the reset makes it take a
+       new MARKER_PERIOD. In release 1.0 a lane could
        relock (section Asynchronous FIFOs).
    * - ``cfg_rst_n``
      - The registers return to their defaults. The lanes see themselves disabled during the
@@ -597,7 +612,8 @@ reading before the write pointer can return to zero.
        epoch is kept too. Release 1.0 cleared it.
    * - ``tx_rst_n``
      - The tx FIFOs (both sides) and the line side of the transmit framer are reset, and the
-       flit in flight is abandoned. ``tx_flit_ready`` is low. After release the transmitter
+       flit in flight is not sent, though its second half still reaches the replay buffer.
+       ``tx_flit_ready`` is low. After release the transmitter
        restarts with a marker, the far end relocks and the lost flits are replayed.
    * - ``rx_rst_n[i]``
      - Lane i's receive side and the core side of its elastic buffer are reset. The receiver

@@ -1,6 +1,7 @@
-# RELEASE 1.2: NEW LAYOUT OF BOTH LEVELS
-# Release 1.1's function (the patched copy) laid out again in the released outlines and pins,
-# with the settings and scripts under flow/recovery. Release 1.0 and 1.1 stay as built above.
+# NEW LAYOUT OF BOTH LEVELS
+# Release 1.2 laid release 1.1's function out again in the released outlines and pins, with the
+# settings and scripts under flow/recovery. Release 1.3 is the same flow on the netlists of
+# flow/port_fixes.mk. Release 1.0 and 1.1 stay as built above.
 RECOVERY_DIR := $(BUILD_DIR)/recovery
 RECOVERY_LANE := $(RECOVERY_DIR)/pcs_lane
 RECOVERY_LANE_RESULTS := $(RECOVERY_LANE)/results/asap7/pcs_lane/base
@@ -10,8 +11,8 @@ RECOVERY_TOP_RESULTS := $(RECOVERY_TOP)/results/asap7/pcs_top/base
 .PHONY: recovery-place-lane recovery-cts-lane recovery-route-lane
 
 # LANE
-# The lane's netlist is the patched synthesis that release 1.1's lane ECO was made from.
-$(RECOVERY_LANE_RESULTS)/1_2_yosys.v: $(RESET_SYNTH)
+# The lane's netlist is the synthesis of release 1.3's patched copy.
+$(RECOVERY_LANE_RESULTS)/1_2_yosys.v: $(FIXES_LANE_SYNTH)
 	mkdir -p $(@D)
 	rm -f $(@D)/[1-6]_*
 	cp $< $@
@@ -70,9 +71,8 @@ $(RECOVERY_LANE_ROUTED_VIEWS)/pcs_lane_fast.lib: $(RECOVERY_ROUTED_VIEW_INPUTS)
 recovery-lane-views: $(foreach corner,slow typical fast,$(RECOVERY_LANE_ROUTED_VIEWS)/pcs_lane_$(corner).lib)
 
 # TOP
-# The top's netlist is the patched synthesis that release 1.1's top ECO was made from, built
-# against the lane's placed view, whose pins and arcs the lane of release 1.2 keeps.
-$(RECOVERY_TOP_RESULTS)/1_2_yosys.v: $(EPOCH_SYNTH)
+# The top's netlist is the synthesis of release 1.3's patched copy.
+$(RECOVERY_TOP_RESULTS)/1_2_yosys.v: $(FIXES_TOP_SYNTH)
 	mkdir -p $(@D)
 	rm -f $(@D)/[1-6]_*
 	cp $< $@
@@ -106,9 +106,12 @@ $(RECOVERY_TOP_RESULTS)/6_final.odb: $(RECOVERY_TOP_RESULTS)/5_1_grt.odb $(RECOV
 
 # TOP ECO
 # The last violations of the routed top are repaired by the released ECO script on the routed
-# database, against the lanes of release 1.2, and finished as the flow variant eco.
+# database, against the new lanes, and finished as the flow variant eco.
 RECOVERY_ECO_RESULTS := $(RECOVERY_TOP)/results/asap7/pcs_top/eco
-RECOVERY_ECO_SETTINGS := $(subst $(LANE_ROUTED_VIEWS)/,$(RECOVERY_LANE_ROUTED_VIEWS)/,$(subst ECO_REPORTS=$(ECO_RESULTS),ECO_REPORTS=$(RECOVERY_ECO_RESULTS),$(ECO_SETTINGS)))
+# Release 1.3 closes the rx_flit port by the register rx_port_open, which the rebuilt output gate
+# enable of flow/pcs_top/eco_enable.tcl must take.
+RECOVERY_ECO_SETTINGS := $(subst $(LANE_ROUTED_VIEWS)/,$(RECOVERY_LANE_ROUTED_VIEWS)/,$(subst ECO_REPORTS=$(ECO_RESULTS),ECO_REPORTS=$(RECOVERY_ECO_RESULTS),$(ECO_SETTINGS))) \
+  ECO_PORT_OPEN='rx_port_open$$*'
 RECOVERY_TOP_GDS := $(RECOVERY_ECO_RESULTS)/pcs_top.gds
 
 .PHONY: recovery-eco-top recovery-layouts
@@ -134,17 +137,17 @@ $(RECOVERY_ECO_RESULTS)/6_final.def $(RECOVERY_ECO_RESULTS)/6_final.spef: $(RECO
 $(RECOVERY_TOP_GDS): $(RECOVERY_ECO_RESULTS)/6_final.odb $(RECOVERY_LANE_RESULTS)/6_final.gds flow/scripts/merge_block.py
 	$(PYTHON_EXE) flow/scripts/merge_block.py $(RECOVERY_ECO_RESULTS)/6_final.gds $(RECOVERY_LANE_RESULTS)/6_final.gds pcs_lane $@
 
-# SIGN-OFF OF RELEASE 1.2
+# SIGN-OFF OF THE NEW LAYOUT
 .PHONY: signoff-recovery-lane signoff-recovery-top
-signoff-recovery-lane: epoch-source
+signoff-recovery-lane: fixes-source
 	signoff run signoff/pcs_lane_recovery.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/pcs_lane_recovery $(SIGNOFF_FLAGS)
 
-signoff-recovery-top: epoch-source
+signoff-recovery-top: fixes-source
 	signoff run signoff/pcs_top_recovery.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/pcs_top_recovery $(SIGNOFF_FLAGS)
 
-# RELEASE 1.2 CHECKS
+# CHECKS OF THE NEW LAYOUT
 # Each check of the new layouts is the release target with the layout, the views and the result
-# folders pointed at release 1.2, as for release 1.1. The hand-off check finds each level's
+# folders pointed at the new layout, as for release 1.1. The hand-off check finds each level's
 # sign-off report under one folder.
 RECOVERY_SIGNOFF_DIR = $(RECOVERY_DIR)/signoff
 RECOVERY_SETTINGS = TOP_FINAL=$(RECOVERY_ECO_RESULTS) TOP_GDS=$(RECOVERY_TOP_GDS) ROUTED_TOP=$(RECOVERY_ECO_RESULTS) \
@@ -165,8 +168,8 @@ recovery-top-views:
 scan-shift-recovery:
 	$(call recovery_make,scan-shift SCAN_STAGE=6_final SCAN_TOP_RESULTS=$(RECOVERY_ECO_RESULTS) SCAN_DIR=$(RECOVERY_DIR)/scan_final)
 
-four-state-recovery: epoch-source
-	$(MAKE) --no-print-directory four-state FOUR_STATE_DESIGN=$(EPOCH_SOURCE)/design.json FOUR_STATE_DIR=$(RECOVERY_DIR)/four_state
+four-state-recovery: fixes-source
+	$(MAKE) --no-print-directory four-state FOUR_STATE_DESIGN=$(FIXES_SOURCE)/design.json FOUR_STATE_DIR=$(RECOVERY_DIR)/four_state
 
 block-checks-recovery gray-buses-recovery shares-recovery ir-share-recovery handoff-recovery:
 	$(call recovery_make,$(patsubst %-recovery,%,$@))
@@ -177,8 +180,8 @@ handoff-check-recovery:
 	ln -sfn ../../signoff/pcs_top_recovery $(RECOVERY_SIGNOFF_DIR)/pcs_top
 	$(call recovery_make,handoff-check)
 
-# Both levels of release 1.2 keep release 1.0's abstracts and pin orders. ABSTRACT_CASE damages
-# a copy of release 1.2's files, and the target must then fail.
+# Both levels of the new layout keep release 1.0's abstracts and pin orders. ABSTRACT_CASE damages
+# a copy of the new layout's files, and the target must then fail.
 # Release 1.0 is built here in its own order (make views), so that its top is placed after the
 # routed lane's views are written. Taken as prerequisites, the views came after the placement,
 # the top's back-end call then placed it again with the back-end settings, and release 1.0's ECO
@@ -200,8 +203,8 @@ abstract-check-recovery:
 	  REFERENCE_PINS=$(PIN_ORDERS)/pcs_lane_pins.txt PINS=$(RECOVERY_ABSTRACT_DIR)/pcs_lane_pins.txt tclsh scripts/compare_abstracts.tcl
 
 # CELL CLASSES
-# Cells, area and workload power of both levels of release 1.2 by class, unit and hold repair
-# step, against the sign-off power runs. The hold repair steps are those of release 1.2's stage
+# Cells, area and workload power of both levels of the new layout by class, unit and hold repair
+# step, against the sign-off power runs. The hold repair steps are those of the flow's stage
 # logs: at the tree the functional repair, then the shift repair; at global routing one repair;
 # the top's ECO repairs shift hold, then functional hold, and logs a count only where it
 # inserted cells (RECOVERY_ECO_HOLD_STEPS names them for a given run).
@@ -226,7 +229,7 @@ cell-classes-recovery:
 	@echo "cell-classes-recovery: $(RECOVERY_DIR)/breakdown/breakdown.txt is runs/recovery_breakdown.rst's table"
 
 # PICTURE
-# The routed top of release 1.2, drawn as the released tops are.
+# The routed top of the new layout, drawn as the released tops are.
 doc/images/pcs_top_recovery_routed.png: $(RECOVERY_ECO_RESULTS)/6_final.def scripts/draw_layout.tcl
 	mkdir -p $(@D)
 	$(call draw,$<,$@,$(KIT_LEFS) $(SRAM_LEF) $(RECOVERY_LANE_ROUTED_VIEWS)/pcs_lane.lef)

@@ -1,15 +1,15 @@
 include = "signoff/pcs_lane.limits.toml"
-design = "$build/link_epoch/source/pcs_lane.json"
+design = "$build/port_fixes/source/pcs_lane.json"
 
 [vars]
 build = "build"
 
 [files]
-synth = "$build/elastic_reset/synth/pcs_lane.v"
+synth = "$build/port_fixes/lane_synth/pcs_lane.v"
 def = "$build/recovery/pcs_lane/results/asap7/pcs_lane/base/6_final.def"
 gds = "$build/recovery/pcs_lane/results/asap7/pcs_lane/base/6_final.gds"
 
-# GOALS OF RELEASE 1.2
+# GOALS OF RELEASES 1.2 AND 1.3
 # From the release 1.2 plan (runs/recovery_plan.rst), against release 1.1's lane (R43): 14,171
 # cells, 2,665.9 um2 and 5.364 mW on the workload.
 # plan 11,900
@@ -145,12 +145,13 @@ reason = "lane enable from the top's cfg_clk registers, synchronized into rx and
 [[crossing]]
 scheme = "static"
 from = ["cfg_marker_period", "cfg_lane_id"]
-reason = "the marker period is copied into rx registers only while the synchronized lane enable is low, and the lane number is tied at the top"
+reason = "the marker period is copied into rx registers only while the lane is not running (its synchronized enable low, or the elastic buffer's rx side held by an rx or core reset), and the lane number is tied at the top"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rx_rst_n"]
+to = ["u_rx_reset_sync.*"]
 reason = "the raw rx reset from the PHY clears only the lane's rx reset synchronizer"
 
 [[crossing]]

@@ -1,5 +1,5 @@
 include = ["signoff/pcs_top.limits.toml", "signoff/pcs_top_bumps.toml"]
-design = "$build/link_epoch/source/design.json"
+design = "$build/port_fixes/source/design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 # The top's timing audits took 61 minutes alone (R54), and one of release 1.1's timed out on a
 # shared machine (R55).
@@ -9,11 +9,11 @@ patience = 2
 build = "build"
 
 [files]
-synth = "$build/link_epoch/synth/pcs_top.v"
+synth = "$build/port_fixes/top_synth/pcs_top.v"
 def = "$build/recovery/pcs_top/results/asap7/pcs_top/eco/6_final.def"
 gds = "$build/recovery/pcs_top/results/asap7/pcs_top/eco/pcs_top.gds"
 
-# GOALS OF RELEASE 1.2
+# GOALS OF RELEASES 1.2 AND 1.3
 # From the release 1.2 plan (runs/recovery_plan.rst), against release 1.1's top (R43): 70,185
 # cells, 9,672.1 um2, and 162.86 mW for the block on the workload.
 # plan 60,500
@@ -48,7 +48,7 @@ output_ns = [0.0, 1.0]
 [[macro]]
 name = "fakeram_256x128"
 
-# The lanes of release 1.2, judged by their own sign-off
+# The lanes of this layout, judged by their own sign-off
 [[macro]]
 name = "pcs_lane"
 lef = "$build/recovery/pcs_lane/views_routed/pcs_lane.lef"
@@ -94,6 +94,7 @@ reason = "the scan outputs carry the last flop of each chain, and are sampled on
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "cfg_rst_n", "tx_rst_n"]
+to = ["u_core_reset_sync.*", "u_cfg_reset_sync.*", "u_tx_reset_sync.*", "u_tx_pin_core_sync.*"]
 reason = "every reset port is asynchronous and enters each clock through a reset_sync"
 
 [[crossing]]
@@ -114,6 +115,7 @@ reason = "the registered core and tx resets enter each lane, where the other sid
 scheme = "reset"
 modes = ["func"]
 from = ["u_tx_reset_pipe.second_stage*", "u_core_reset_pipe.second_stage*"]
+to = ["u_tx_in_core_sync.*", "u_tx_start.u_core_sync.*"]
 reason = "the synchronized tx reset enters core_clk, and the core reset tx_clk, through a reset_sync"
 
 [[crossing]]
@@ -124,8 +126,14 @@ to = ["u_lane*.cfg_lane_enable"]
 reason = "each lane enable is synchronized inside its lane into rx_clk and tx_clk by a sync_cell, which the lane's sign-off checks"
 
 [[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["lanes_off_q*"]
+reason = "the registered all-lanes-disabled flag, a core_clk level, enters tx_clk through a two-flop synchronizer ahead of the tx reset pipe"
+
+[[crossing]]
 scheme = "static"
 modes = ["func"]
-from = ["u_axil_regs.marker_period_value*"]
+from = ["u_tx_framer.period_q*"]
 to = ["u_lane*.cfg_marker_period*"]
-reason = "a lane copies the marker period into rx and tx registers only while its synchronized enable is low, so the value is static whenever the lane runs"
+reason = "the line's marker period changes only while every lane is disabled or the core is in reset, and a lane copies it into rx registers only while it is not running, so the value is static whenever a lane runs"

@@ -45,7 +45,13 @@ set gate [only_inst u_rx_checker.u_out_gate.u_icg]
 set valid_low [inverted_output {u_rx_checker.out_valid$*}]
 set empty0 [inverted_output {u_rx_checker.slot_count\[0\]$*}]
 set empty1 [inverted_output {u_rx_checker.slot_count\[1\]$*}]
-set reset_active [inverted_output {u_core_reset_sync.second_stage$*}]
+# The port is open while the core reset synchronizer is released, or, where the RTL closes the
+# port by a register of its own, while that register is set (ECO_PORT_OPEN names it).
+set port_open_register {u_core_reset_sync.second_stage$*}
+if {[info exists ::env(ECO_PORT_OPEN)]} {
+  set port_open_register $::env(ECO_PORT_OPEN)
+}
+set reset_active [inverted_output $port_open_register]
 
 # The port's own input buffer drives the ready net.
 set ready_loads [[[$block findBTerm rx_flit_ready] getNet] getITerms]
