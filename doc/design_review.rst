@@ -497,3 +497,89 @@ below comes with its failing case. Runs are named as in the run table.
      - None needed
      - Scan shift simulation, crossings and equiv of both sign-offs, the block's Gray bus and
        clock reports (R50)
+
+Port fixes (release 1.3)
+------------------------
+
+The four port rules of release 1.3 (the transmit path held while every lane is disabled, one
+rule for taking MARKER_PERIOD, the replay timer held until a replay's first flit starts, and
+ports closed by registers in their own clocks) were read by one reader who had no part in them
+and was given the requirements and the changed plan only. The reader worked resets alone and
+together against transfers and holds, lane enable writes around resets and the transmit start,
+MARKER_PERIOD writes at every moment, rollbacks at every REPLAY_TIMEOUT, a far end of an earlier
+release, and the new crossings. Each finding was then checked against the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PF1
+     - The framer leaves its hold about one core cycle before the tx FIFOs' write sides leave
+       their reset, so the marker of count 0 would be written into a FIFO still in reset
+     - sound
+     - None needed: each lane's almost-full flag reads 1 while its write side is in reset, so
+       the framer writes nothing until then
+     - Steps LANES_OFF_AFTER_RESET and the line checks after every tx reset and hold
+   * - PF2
+     - A MARKER_PERIOD written while the link runs is taken at the next core reset alone, and
+       the lanes then unlock while the far end keeps the old period, against the note that
+       every lane stays locked through a core reset
+     - moderate
+     - Intended by the one rule, which leaves no sequence of writes and resets with two periods
+       in use. The interface and the specification's Resets table state the exception
+     - Step MARKER_PERIOD_PENDING
+   * - PF3
+     - A cfg reset alone disables every lane, so both sides take the default period and a link
+       at M = 69 does not come back until both ends are programmed again
+     - minor
+     - None: the interface already gives this (the link comes back with the default values),
+       and the bench programs the period again after each cfg reset
+     - Runs ``resets`` and ``sweep_rx_cfg``
+   * - PF4
+     - The timer hold ends only when a replayed flit starts. An ack that frees every flit first,
+       or a link clear in the hold, would leave the timer held, so a later lost tail is never
+       resent
+     - serious
+     - The hold also ends when no flit is left unacknowledged, and a clear or core reset clears
+       it
+     - Step REPLAY_TIMEOUT_SHORT
+   * - PF5
+     - The timer text left open whether a held timer at REPLAY_TIMEOUT 0 expires, which of a
+       NAK's ack (restart) and rollback (hold) wins, and what "issued" means
+     - moderate
+     - The Sender rules say that a held timer is at zero and cannot expire, and that the hold
+       lasts until the first replayed flit starts (the framer's term)
+     - Step REPLAY_TIMEOUT_SHORT
+   * - PF6
+     - A reset pin that falls within the port register's setup time can leave it metastable
+     - moderate
+     - None in the design: the register then has a whole cycle to settle before the switch
+       core and the logic behind the port sample it, which the interface states
+     - Step PORT_CLOSING_RESETS
+   * - PF7
+     - A transaction accepted at the cfg port's closing edge never gets its response, so a
+       master that is not reset with the port waits for ever
+     - moderate
+     - The interface requires the master to be reset with the port or to have no transaction
+       outstanding
+     - The bench's AXI response check (its master is reset with the port)
+   * - PF8
+     - The framer text finished the flit in flight at a hold while the Resets table abandoned it
+       at a tx reset, and a core reset cannot finish it
+     - moderate
+     - Both say the same: outside a core reset the flit is not sent, and its second half still
+       reaches the replay buffer
+     - Run ``resets`` (tx reset alone in mid-traffic, replay of the lost flits)
+   * - PF9
+     - "and while" for "or" in the period rule, ``tx_flit_ready`` during the hold, the start's
+       reference point, the hold's shortest length and the new crossings' bounds were not given
+     - minor
+     - The text gives each. A LANE_ENABLE of 0 lasts from one AXI write to the next, at least
+       two ``cfg_clk`` cycles (3.8 ns, three ``tx_clk`` periods), which the tx synchronizer
+       always sees. The new crossings are bounded at 800 ps in the constraints
+     - Crossings, exceptions and slack of the top's sign-off

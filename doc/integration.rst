@@ -109,8 +109,8 @@ What one domain's reset alone does at the ports:
        release. The AXI4-Lite port and the pass-through carry on.
    * - ``cfg_rst_n``
      - The AXI channels are neither ready nor valid, and the registers return to their defaults.
-       The lanes see themselves disabled, so the link goes down and comes back, and lost data
-       flits are replayed. The pass-through carries on.
+       The lanes see themselves disabled, so ``tx_flit_ready`` is low, the link goes down and
+       comes back, and lost data flits are replayed. The pass-through carries on.
    * - ``tx_rst_n``
      - ``tx_flit_ready`` is low and ``phy_tx_data`` is zero from 16 ``tx_clk`` cycles in. After release each lane sends its
        marker first, the far end relocks and the lost flits are replayed.

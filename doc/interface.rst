@@ -35,11 +35,10 @@ Clocks and resets
 
 The effect of each reset alone is given in the specification (section Resets). Each port is
 closed by a register in its own clock, which is cleared at the first rising edge of that clock
-after the port's reset pin falls. A transfer at that edge completes as usual (a core reset then
-discards it with the rest of the port's state, and a tx reset keeps a held first half). From the
-next edge on, no port behind a domain in reset accepts a transfer. A pin that falls within the
-register's setup time can leave it metastable, and it then has a whole cycle to settle before
-the switch core and the logic behind the port sample it.
+after the port's reset pin falls. A transfer at that edge completes as usual: a core reset then
+discards it with the rest of the port's state, a tx reset keeps a held first half, and a
+register write still takes effect before a cfg reset returns the registers to their defaults.
+From the next edge on, no port behind a domain in reset accepts a transfer:
 
 * ``tx_flit_ready`` is low until ``core_rst_n`` and ``tx_rst_n`` are both released and both
   synchronized releases have reached the core domain.
@@ -48,6 +47,12 @@ the switch core and the logic behind the port sample it.
   are low until the release of ``cfg_rst_n`` is synchronized.
 * ``pt_out_valid`` and ``pt_out_data`` are not reset. The pass-through keeps its latency of
   exactly 2 cycles through a core reset, because it carries another port group's traffic.
+
+A reset pin that falls within the setup time of a port's register can leave it metastable, and
+the register then has a whole cycle to settle before the switch core and the logic behind the
+port sample it. At power-up a port's register holds no defined value until the first rising
+edge of its clock in the reset, so the switch core must take nothing at the ports before that
+edge.
 
 A core reset alone leaves the receive side of every lane running. In release 1.1 every lane
 stays locked through it, unless the reset makes it take a new MARKER_PERIOD (see the field
@@ -114,8 +119,8 @@ Transmit rules:
 * A flit is sent only once both of its halves are held. Gaps between or inside flits at
   ``tx_flit`` are therefore never seen on the line, where null flits fill the time.
 * New flits stall, with ``tx_flit_ready`` low once the input buffer is full, while 256 flits are
-  unacknowledged or while the link is not in the RUN state. While every lane is disabled
-  ``tx_flit_ready`` is low, as in a tx reset.
+  unacknowledged or while the link is not in the RUN state. While every lane is disabled, a cfg
+  reset included, ``tx_flit_ready`` is low, as in a tx reset.
 * Flits accepted and not yet sent at a link clear are kept and sent first after it. A core reset
   discards them.
 

@@ -1,11 +1,25 @@
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
+# The tree sized each leaf buffer for its registers alone. Where SRAM_LEAF_BUFFER names a cell,
+# the buffer that now also drives an SRAM's 25 fF clock pin is given that cell, since the pin
+# otherwise slows the leaf's edges at its registers beyond the slew limit.
 foreach {sram register_pin} $::sram_clock_pins {
   set term [$block findITerm $register_pin]
   set net [$term getNet]
   [[$block findInst $sram] findITerm clk] connect $net
   puts "CTS: $sram clock on [$net getName]"
+  if {![info exists ::env(SRAM_LEAF_BUFFER)]} continue
+  foreach driver_term [$net getITerms] {
+    if {![$driver_term isOutputSignal]} continue
+    set driver [$driver_term getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      puts "CTS: $sram leaf driven by [[$driver getMaster] getName], kept"
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster $::env(SRAM_LEAF_BUFFER)]
+    puts "CTS: [$driver getName] now $::env(SRAM_LEAF_BUFFER)"
+  }
 }
 
 # SCAN CHAINS BY LEAF

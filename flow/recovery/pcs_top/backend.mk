@@ -22,3 +22,9 @@ export PORT_DELAY_SPAN_UM = 40
 export PORT_DELAY_PORTS = tx_flit_data* tx_flit_valid tx_flit_last pt_in_data* pt_in_valid phy_rx_data*
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/recovery/pcs_top/cts_repair.tcl
 export RELEASED_CTS_REPAIR_TCL = $(PROJECT_DIR)/flow/pcs_top/cts_repair.tcl
+
+# SRAM LEAVES
+# Each SRAM clock pin joins the leaf of its nearest register after the tree (flow/pcs_top/cts.tcl),
+# and that leaf's buffer becomes the tree's largest, so that the registers on it keep their clock
+# slew under 60 ps at TT.
+export SRAM_LEAF_BUFFER = BUFx12_ASAP7_75t_L
