@@ -221,3 +221,22 @@ The probe runs gave these figures:
 Mutant 25 therefore narrows the skew that the receiver tolerates from at least 27.6 words to
 between 26.45 and 27, still above the 26 words that the specification promises. The seven
 survivors stay listed as weaknesses of the bench, with the reasons above.
+
+Release 1.3
+-----------
+
+The sign-off of release 1.3 drew both sets again on the patched RTL with the bench of
+``eco/port_fixes`` (``make function-fixes`` for the top, and the lane's sign-off, R65). The top
+catches 29 of 30 and 19 of 20, the lane 26 of 30 and 17 of 20. Every survivor is one of those
+above under a new number, since the draw moved with the changed files:
+
+* top mutant 13 is mutant 12 above (a lane's rx reset status stuck at 0);
+* top mutant 93 is mutant 94 above (the core-side synchronizer of the tx reset without its
+  asynchronous clear). Its reason now rests on the port register, which closes
+  ``tx_flit_ready`` at the first edge after the pin falls whatever that synchronizer does, while
+  the logic behind it is reset one cycle later within the 50 ns minimum;
+* lane mutants 3, 13, 25, 102, 104 and 110 keep their numbers, and lane mutant 8 is mutant 9
+  above (the elastic buffer's core-side retiming of the rx reset stuck at released).
+
+Top mutant 30 of the earlier draw is not drawn this time. The survivors stay listed as
+weaknesses of the bench, with the reasons above.

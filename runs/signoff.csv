@@ -31,19 +31,19 @@ pcs_lane_elastic_reset,timed_endpoints,18592
 pcs_lane_elastic_reset,wire_length_um,80935.4
 pcs_lane_recovery,bench_flit_cycles,2
 pcs_lane_recovery,bench_line_gbps,396.7
-pcs_lane_recovery,cell_area_um2,2478.5
+pcs_lane_recovery,cell_area_um2,2482.17
 pcs_lane_recovery,core_area_um2,3969.41
 pcs_lane_recovery,die_area_um2,4146.99
-pcs_lane_recovery,excepted_endpoints,9705
+pcs_lane_recovery,excepted_endpoints,9707
 pcs_lane_recovery,exceptions,23
-pcs_lane_recovery,hold_slack_ns,0.013498
+pcs_lane_recovery,hold_slack_ns,0.011122
 pcs_lane_recovery,max_delays_ns,0.8
 pcs_lane_recovery,period_ns,0.9411
-pcs_lane_recovery,power_mw,5.06069
-pcs_lane_recovery,setup_slack_ns,0.014949
-pcs_lane_recovery,synth_cells,9868
-pcs_lane_recovery,timed_endpoints,18718
-pcs_lane_recovery,wire_length_um,83889.6
+pcs_lane_recovery,power_mw,5.09663
+pcs_lane_recovery,setup_slack_ns,0.017355
+pcs_lane_recovery,synth_cells,9858
+pcs_lane_recovery,timed_endpoints,18728
+pcs_lane_recovery,wire_length_um,85181.1
 pcs_top,bench_flit_cycles,2
 pcs_top,bench_line_gbps,397.1
 pcs_top,cell_area_um2,9665.02
@@ -76,16 +76,16 @@ pcs_top_link_epoch,timed_endpoints,53660
 pcs_top_link_epoch,wire_length_um,955811
 pcs_top_recovery,bench_flit_cycles,2
 pcs_top_recovery,bench_line_gbps,396.7
-pcs_top_recovery,cell_area_um2,8977.88
+pcs_top_recovery,cell_area_um2,9076.68
 pcs_top_recovery,core_area_um2,99316.7
 pcs_top_recovery,die_area_um2,105029
-pcs_top_recovery,excepted_endpoints,24350
-pcs_top_recovery,exceptions,19
-pcs_top_recovery,hold_slack_ns,0.013825
+pcs_top_recovery,excepted_endpoints,24370
+pcs_top_recovery,exceptions,21
+pcs_top_recovery,hold_slack_ns,0.012916
 pcs_top_recovery,max_delays_ns,1.22
 pcs_top_recovery,period_ns,0.9411
-pcs_top_recovery,power_mw,157.878
-pcs_top_recovery,setup_slack_ns,0.039926
-pcs_top_recovery,synth_cells,36412
-pcs_top_recovery,timed_endpoints,53778
-pcs_top_recovery,wire_length_um,963439
+pcs_top_recovery,power_mw,159.098
+pcs_top_recovery,setup_slack_ns,0.028343
+pcs_top_recovery,synth_cells,36897
+pcs_top_recovery,timed_endpoints,53818
+pcs_top_recovery,wire_length_um,984700
