@@ -27,12 +27,14 @@ set_false_path -hold -to $lane_configuration
 
 # LANE HOLD
 # The registered all-lanes-disabled flag enters tx_clk through a sync_cell, ahead of the tx reset
-# pipe.
-set lanes_off_synchronizer [get_cells u_sync_lanes_off.first_stage*]
-# Level into a two-flop synchronizer
-set_max_delay 800.0 -ignore_clock_latency -to $lanes_off_synchronizer
-# Level into a two-flop synchronizer, no hold relation between the clocks
-set_false_path -hold -to $lanes_off_synchronizer
+# pipe. Releases before 1.3 have no such flag and read these constraints too.
+set lanes_off_synchronizer [get_cells -quiet u_sync_lanes_off.first_stage*]
+if {[llength $lanes_off_synchronizer] > 0} {
+  # Level into a two-flop synchronizer
+  set_max_delay 800.0 -ignore_clock_latency -to $lanes_off_synchronizer
+  # Level into a two-flop synchronizer, no hold relation between the clocks
+  set_false_path -hold -to $lanes_off_synchronizer
+}
 
 # LANE RESETS
 # Each lane takes the registered core and tx resets into the other side of its FIFOs through
