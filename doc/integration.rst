@@ -311,6 +311,47 @@ sign-off at every level, mode and corner.
    * - Cells
      - 11,857 a lane (14,171) and 59,240 at the top (70,185): 154,096 in the block (183,553)
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 mends four faults of release 1.2 at the ports and is a new layout of both levels,
+handed off from the release run R67 (commit 4790271) by ``make handoff-recovery`` in
+``build/recovery/handoff``, with the same files as release 1.2's package. The hand-off check
+reads the package alone and agrees with sign-off at every level, mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change from release 1.2
+   * - Ports in reset
+     - each flit and register port is closed by a register in its own clock at the first rising
+       edge after its reset pin falls, and nothing may be taken at the ports before that edge at
+       power-up (interface note, Clocks and resets)
+   * - Lanes disabled
+     - while every lane is disabled, a cfg reset included, the transmit path is held as in a tx
+       reset: ``tx_flit_ready`` is low and the line restarts with a marker of count 0 about 70
+       ``tx_clk`` cycles after a lane is enabled again
+   * - MARKER_PERIOD
+     - taken by the transmitter and every receiver together, while every lane is disabled or
+       the core is in reset, so the typical start-up above brings the link up at the programmed
+       period. A value written while the link runs is taken at the next core reset
+   * - Replay timer
+     - held from a rollback until the first replayed flit starts, so any REPLAY_TIMEOUT resends
+       the oldest flit
+   * - LEF and pins
+     - unchanged: the abstracts and pin orders of both levels equal release 1.0's line by line
+   * - Timing views
+     - written again from the new layouts, one corner a session. Worst func setup at SS is
+       +28.3 ps at the top and +17.4 ps in the lane; worst hold +12.9 ps and +11.1 ps. Flat
+       timing of the whole block misses setup by 45.0 ps at SS on ``rx_flit_valid`` alone
+       (README)
+   * - Power
+     - on the workload run, 5.10 mW a lane (5.06 mW in release 1.2) and 159.1 mW for the block
+       (158.1 mW), SRAMs estimated
+   * - Cells
+     - 12,008 a lane (11,857) and 60,298 at the top (59,240): 156,362 in the block (154,096)
+
 Estimated or not checked
 ------------------------
 

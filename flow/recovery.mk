@@ -205,7 +205,8 @@ abstract-check-recovery:
 # CELL CLASSES
 # Cells, area and workload power of both levels of the new layout by class, unit and hold repair
 # step, against the sign-off power runs. The hold repair steps are those of the flow's stage
-# logs: at the tree the functional repair, then the shift repair; at global routing one repair;
+# logs: at the tree the functional repair, then the shift repair (the lane's setup repair after
+# the tree also logs one functional hold cell); at global routing one repair;
 # the top's ECO repairs shift hold, then functional hold, and logs a count only where it
 # inserted cells (RECOVERY_ECO_HOLD_STEPS names them for a given run).
 RECOVERY_BREAKDOWN_STAGES = $(RECOVERY_DIR)/breakdown/stages
@@ -223,7 +224,7 @@ cell-classes-recovery:
 	    {$(RECOVERY_BREAKDOWN_STAGES)/pcs_top_base_5_1_grt.holds $(RECOVERY_TOP)/logs/asap7/pcs_top/base/5_1_grt.log {{{global route} func 1}}} \
 	    {$(RECOVERY_BREAKDOWN_STAGES)/pcs_top_eco_6_final.holds $(RECOVERY_ECO_RESULTS)/eco.log {$(RECOVERY_ECO_HOLD_STEPS)}}" \
 	  BREAKDOWN_LANE_STAGES="{$(RECOVERY_BREAKDOWN_STAGES)/pcs_lane_base_3_place.holds - {{placement func rest}}} \
-	    {$(RECOVERY_BREAKDOWN_STAGES)/pcs_lane_base_4_1_cts.holds $(RECOVERY_LANE)/logs/asap7/pcs_lane/base/4_1_cts.log {{tree func 1} {tree shift 2}}} \
+	    {$(RECOVERY_BREAKDOWN_STAGES)/pcs_lane_base_4_1_cts.holds $(RECOVERY_LANE)/logs/asap7/pcs_lane/base/4_1_cts.log {{tree func 1} {tree func 2} {tree shift 3}}} \
 	    {$(RECOVERY_BREAKDOWN_STAGES)/pcs_lane_base_5_1_grt.holds $(RECOVERY_LANE)/logs/asap7/pcs_lane/base/5_1_grt.log {{{global route} func 1}}} \
 	    {$(RECOVERY_BREAKDOWN_STAGES)/pcs_lane_elastic_reset_6_final.holds - {}}"
 	@echo "cell-classes-recovery: $(RECOVERY_DIR)/breakdown/breakdown.txt is runs/recovery_breakdown.rst's table"

@@ -783,6 +783,77 @@ it ran. The commit is the one whose files the run used.
      - 2,479 (lane), 8,962 (top)
      - c96275a
      - `release 1.2 <recovery.rst>`__
+   * - R62
+     - block (1.3)
+     - first layouts of the port fixes: the lane's marker period load rebuilt as one flop, the
+       top's crossings failed on a synchronizer's first stage at a chain end (renamed)
+     - +3.07 (lane, flow report)
+     -
+     -
+     -
+     -
+     -
+     - before 02f3992
+     - `release 1.3 <port_fixes.rst>`__
+   * - R63
+     - pcs_top (1.3)
+     - routed and judged: crossings pass, clock slew 72.2 ps at TT on an SRAM's leaf (BUFx4)
+     - +26.2
+     - 0
+     - +11.2
+     -
+     - 0
+     - 9,130
+     - 02f3992
+     - `release 1.3 <port_fixes.rst>`__
+   * - R64
+     - pcs_top (1.3)
+     - routed with BUFx12 on the SRAM leaves: clock slew 41.7 ps
+     - +28.3
+     - 0
+     - +12.9
+     -
+     - 0
+     - 9,077
+     - c7a4111
+     - `release 1.3 <port_fixes.rst>`__
+   * - R65
+     - block (1.3)
+     - full sign-off of both levels on R64's layouts, figures recorded: SIGNOFF PASS at both
+       levels after the bench's power-up mend (gatesim had failed 20 of 24 lane runs)
+     - +17.4 (lane), +28.3 (top)
+     - 0
+     - +11.1 (lane), +12.9 (top)
+     -
+     - 0
+     - 2,482 (lane), 9,077 (top)
+     - 5b64dfc
+     - `release 1.3 <port_fixes.rst>`__
+   * - R66
+     - block (1.3)
+     - make signoff with --release on a clean checkout of 5b64dfc, stopped in the top's sign-off
+       after the lane's SIGNOFF PASS: release 1.0's top could not read the new synchronizer's
+       bound
+     - +17.4 (lane)
+     - 0
+     - +11.1 (lane)
+     -
+     - 0
+     - 2,482 (lane)
+     - 5b64dfc
+     - `release 1.3 <port_fixes.rst>`__
+   * - R67
+     - block (1.3)
+     - make signoff with --release on a clean checkout of 4790271, empty build folder: lane and top
+       SIGNOFF PASS, every own check passes but flat timing (-45.0 ps on rx_flit_valid)
+     - +17.4 (lane), +28.3 (top), -45.0 (flat)
+     - -45.0 (flat)
+     - +11.1 (lane), +12.9 (top)
+     -
+     - 0
+     - 2,482 (lane), 9,077 (top)
+     - 4790271
+     - `release 1.3 <port_fixes.rst>`__
 
 
 The scan shift simulation is recorded in `scan shift <scan_shift.rst>`__.
