@@ -524,7 +524,8 @@ release, and the new crossings. Each finding was then checked against the design
      - sound
      - None needed: each lane's almost-full flag reads 1 while its write side is in reset, so
        the framer writes nothing until then
-     - Steps LANES_OFF_AFTER_RESET and the line checks after every tx reset and hold
+     - Step in ``link_start`` (lanes disabled before the transmit start) and the check of every
+       transmit start
    * - PF2
      - A MARKER_PERIOD written while the link runs is taken at the next core reset alone, and
        the lanes then unlock while the far end keeps the old period, against the note that
@@ -532,7 +533,7 @@ release, and the new crossings. Each finding was then checked against the design
      - moderate
      - Intended by the one rule, which leaves no sequence of writes and resets with two periods
        in use. The interface and the specification's Resets table state the exception
-     - Step MARKER_PERIOD_PENDING
+     - Step in ``registers`` (MARKER_PERIOD 101 written with the lanes enabled, then each reset)
    * - PF3
      - A cfg reset alone disables every lane, so both sides take the default period and a link
        at M = 69 does not come back until both ends are programmed again
@@ -547,20 +548,21 @@ release, and the new crossings. Each finding was then checked against the design
      - serious
      - The hold also ends when no flit is left unacknowledged, and a clear or core reset clears
        it
-     - Step REPLAY_TIMEOUT_SHORT
+     - Step in ``replay_window`` (REPLAY_TIMEOUT 0, 1 and 2)
    * - PF5
      - The timer text left open whether a held timer at REPLAY_TIMEOUT 0 expires, which of a
        NAK's ack (restart) and rollback (hold) wins, and what "issued" means
      - moderate
      - The Sender rules say that a held timer is at zero and cannot expire, and that the hold
        lasts until the first replayed flit starts (the framer's term)
-     - Step REPLAY_TIMEOUT_SHORT
+     - Step in ``replay_window`` (REPLAY_TIMEOUT 0, 1 and 2)
    * - PF6
      - A reset pin that falls within the port register's setup time can leave it metastable
      - moderate
      - None in the design: the register then has a whole cycle to settle before the switch
        core and the logic behind the port sample it, which the interface states
-     - Step PORT_CLOSING_RESETS
+     - Steps in ``reset_start`` (each reset at a random point of its clock cycle) and the edge
+       check in every run
    * - PF7
      - A transaction accepted at the cfg port's closing edge never gets its response, so a
        master that is not reset with the port waits for ever
