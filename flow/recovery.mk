@@ -111,7 +111,7 @@ RECOVERY_ECO_RESULTS := $(RECOVERY_TOP)/results/asap7/pcs_top/eco
 # Release 1.3 closes the rx_flit port by the register rx_port_open, which the rebuilt output gate
 # enable of flow/pcs_top/eco_enable.tcl must take.
 RECOVERY_ECO_SETTINGS := $(subst $(LANE_ROUTED_VIEWS)/,$(RECOVERY_LANE_ROUTED_VIEWS)/,$(subst ECO_REPORTS=$(ECO_RESULTS),ECO_REPORTS=$(RECOVERY_ECO_RESULTS),$(ECO_SETTINGS))) \
-  ECO_PORT_OPEN='rx_port_open$$*'
+  ECO_PORT_OPEN='rx_port_open$$*' ECO_BUFFER_AT_DRIVER=1
 RECOVERY_TOP_GDS := $(RECOVERY_ECO_RESULTS)/pcs_top.gds
 
 .PHONY: recovery-eco-top recovery-layouts

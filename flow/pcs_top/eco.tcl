@@ -62,8 +62,10 @@ foreach port [$block getBTerms] {
   incr port_buffers
 }
 
-# An output that a register drives directly gets a buffer before the port too. Tied outputs
-# never switch and keep their tie cells.
+# An output that a register or a gate drives directly gets a buffer too. Tied outputs never switch
+# and keep their tie cells. The buffer stands at the port, or, with ECO_BUFFER_AT_DRIVER set,
+# beside the driver, which then sees one pin in place of the wire to the port.
+set at_driver [expr {[info exists ::env(ECO_BUFFER_AT_DRIVER)] && $::env(ECO_BUFFER_AT_DRIVER)}]
 foreach port [$block getBTerms] {
   if {[$port getIoType] ne "OUTPUT"} continue
   set net [$port getNet]
@@ -72,10 +74,14 @@ foreach port [$block getBTerms] {
     set driver [[[$term getInst] getMaster] getName]
     if {[$term isOutputSignal] && ![regexp {^(BUF|HB|TIE)} $driver]} {
       set bare 1
+      set driver_inst [$term getInst]
     }
   }
   if {!$bare} continue
   lassign [$port getFirstPinLocation] found x y
+  if {$at_driver} {
+    lassign [$driver_inst getLocation] x y
+  }
   insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name eco_port -net_name eco_port

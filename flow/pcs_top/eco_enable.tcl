@@ -89,19 +89,33 @@ connect $enable_cell Y $enable
 [$gate findITerm ENA] disconnect
 connect $gate ENA $enable
 
-# A new input far from its driver gets a buffer halfway, since the gates stand at the clock gate
-# and some of their drivers do not.
+# A new input far from its driver gets a buffer, since the gates stand at the clock gate and some
+# of their drivers do not. With ECO_BUFFER_AT_DRIVER set, one buffer beside each driver takes all
+# of its new loads, so that a port register among the drivers keeps its short output net and sees
+# one more pin, not the long wire. Releases 1.0 and 1.1 place a buffer for each load halfway.
+set at_driver [expr {[info exists ::env(ECO_BUFFER_AT_DRIVER)] && $::env(ECO_BUFFER_AT_DRIVER)}]
+set far_loads [dict create]
 foreach {cell pin} [list $open_cell A1 $open_cell A2 $open_cell B $waiting_cell A $waiting_cell B $enable_cell B1] {
   set net [[$cell findITerm $pin] getNet]
+  set load "[$cell getName]/$pin"
   foreach term [$net getITerms] {
     if {![$term isOutputSignal]} continue
     lassign [[$term getInst] getLocation] from_x from_y
     set distance [ord::dbu_to_microns [expr {abs($from_x - $gate_x) + abs($from_y - $gate_y)}]]
     if {$distance < 30.0} continue
-    set middle [list [ord::dbu_to_microns [expr {($from_x + $gate_x) / 2}]] [ord::dbu_to_microns [expr {($from_y + $gate_y) / 2}]]]
-    insert_buffer -load_pins [list "[$cell getName]/$pin"] -buffer_cell BUFx4_ASAP7_75t_R -location $middle \
-      -buffer_name eco_enable_buffer -net_name eco_enable_buffer
-    puts "ECO: [$cell getName]/$pin buffered [format %.1f $distance] um from its driver"
+    set place [list [ord::dbu_to_microns [expr {($from_x + $gate_x) / 2}]] [ord::dbu_to_microns [expr {($from_y + $gate_y) / 2}]]]
+    set key $load
+    if {$at_driver} {
+      set place [list [ord::dbu_to_microns $from_x] [ord::dbu_to_microns $from_y]]
+      set key [$net getName]
+    }
+    dict lappend far_loads $key $load
+    dict set far_place $key $place
+    puts "ECO: $load buffered [format %.1f $distance] um from its driver"
   }
+}
+dict for {key loads} $far_loads {
+  insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_R -location [dict get $far_place $key] \
+    -buffer_name eco_enable_buffer -net_name eco_enable_buffer
 }
 puts "ECO: output gate enable rebuilt from [$ready getName]"
