@@ -315,7 +315,7 @@ Changes in release 1.3
 ----------------------
 
 Release 1.3 mends four faults of release 1.2 at the ports and is a new layout of both levels,
-handed off from the release run R67 (commit 4790271) by ``make handoff-recovery`` in
+handed off from the release run R69 (commit df6bec0) by ``make handoff-recovery`` in
 ``build/recovery/handoff``, with the same files as release 1.2's package. The hand-off check
 reads the package alone and agrees with sign-off at every level, mode and corner.
 
@@ -343,14 +343,13 @@ reads the package alone and agrees with sign-off at every level, mode and corner
      - unchanged: the abstracts and pin orders of both levels equal release 1.0's line by line
    * - Timing views
      - written again from the new layouts, one corner a session. Worst func setup at SS is
-       +28.3 ps at the top and +17.4 ps in the lane; worst hold +12.9 ps and +11.1 ps. Flat
-       timing of the whole block misses setup by 45.0 ps at SS on ``rx_flit_valid`` alone
-       (README)
+       +23.1 ps at the top and +17.4 ps in the lane; worst hold +12.9 ps and +11.1 ps. Flat
+       timing of the whole block meets setup by 15.9 ps at SS
    * - Power
      - on the workload run, 5.10 mW a lane (5.06 mW in release 1.2) and 159.1 mW for the block
        (158.1 mW), SRAMs estimated
    * - Cells
-     - 12,008 a lane (11,857) and 60,298 at the top (59,240): 156,362 in the block (154,096)
+     - 12,008 a lane (11,857) and 60,294 at the top (59,240): 156,358 in the block (154,096)
 
 Estimated or not checked
 ------------------------

@@ -854,6 +854,30 @@ it ran. The commit is the one whose files the run used.
      - 2,482 (lane), 9,077 (top)
      - 4790271
      - `release 1.3 <port_fixes.rst>`__
+   * - R68
+     - top (1.3)
+     - the closing ECO again on R67's routed top, its buffers beside their drivers: flat timing
+       passes, rx_flit_valid -45.0 to +58.5 ps; the top's sign-off under --release passes
+     - +23.1 (top), +15.9 (flat)
+     - 0
+     - +12.9 (top), +14.3 (flat)
+     -
+     - 0
+     - 9,076 (top)
+     - df6bec0
+     - `port output timing <port_timing.rst>`__
+   * - R69
+     - block (1.3)
+     - make signoff with --release on a clean checkout of df6bec0, empty build folder: lane and top
+       SIGNOFF PASS and every own check passes; the ECO's routed top equals R68's
+     - +17.4 (lane), +23.1 (top), +15.9 (flat)
+     - 0
+     - +11.1 (lane), +12.9 (top), +14.3 (flat)
+     -
+     - 0
+     - 2,482 (lane), 9,076 (top)
+     - df6bec0
+     - `port output timing <port_timing.rst>`__
 
 
 The scan shift simulation is recorded in `scan shift <scan_shift.rst>`__.

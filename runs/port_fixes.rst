@@ -139,7 +139,8 @@ Before and after
 Not run or not checked
 ----------------------
 
-* No layout with the flat timing miss mended was made.
+* No layout with the flat timing miss mended was made in these runs. The mend and its runs are
+  in ``runs/port_timing.rst`` (R68, R69).
 * The sign-off of releases 1.0 and 1.1 (``make signoff-release-1.1``) was not run again. Its
   files changed only where release 1.3's settings switch the new steps on, in comments, and in
   the pending list, and CI's early sign-off of release 1.0's top passed on 4790271.
