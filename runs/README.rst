@@ -878,6 +878,18 @@ it ran. The commit is the one whose files the run used.
      - 2,482 (lane), 9,076 (top)
      - df6bec0
      - `port output timing <port_timing.rst>`__
+   * - R70
+     - block (1.0, 1.1)
+     - make signoff-release-1.1 with --release on a clean checkout of 706c769, empty build folder:
+       lane, top, ECO lane and ECO top SIGNOFF PASS with R57's figures, every own check passes
+     - +22.6 (lane), +36.2 (top), +21.6 (ECO lane), +34.1 (ECO top)
+     - 0
+     - +9.3 (lane), +12.3 (top), +9.3 (ECO lane), +10.2 (ECO top)
+     -
+     - 0
+     -
+     - 706c769
+     - `port output timing <port_timing.rst>`__
 
 
 The scan shift simulation is recorded in `scan shift <scan_shift.rst>`__.

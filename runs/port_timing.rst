@@ -1,5 +1,5 @@
-Release 1.3: port output timing (R68, R69)
-==========================================
+Release 1.3: port output timing (R68 to R70)
+============================================
 
 The release run of release 1.3 (R67) gave SIGNOFF PASS at both levels, but the flat timing of
 the whole block missed setup at SS on one output:
@@ -93,6 +93,23 @@ Runs
   hand-off package, its check and the abstract check passed. ``make cell-classes-recovery`` on
   the same build folder counts 6,148 hold cells at the top and 485 in the lane, as in R67.
 
+* R70, releases 1.0 and 1.1: ``make signoff-release-1.1 SIGNOFF_FLAGS=--release NUM_CORES=8`` on
+  a clean checkout of 706c769, with an empty build folder of its own, 96 minutes, beside CI for
+  its first 18. Both releases read ``eco.tcl`` and ``eco_enable.tcl`` without
+  ``ECO_BUFFER_AT_DRIVER``: release 1.0's ECO put its five enable buffers halfway, as before.
+  Every step passed, and every sign-off figure equals R57's (lane +22.6 and +9.3 ps, top +36.2
+  and +12.3 ps, ECO lane +21.6 and +9.3 ps, ECO top +34.1 and +10.2 ps with 70,185 cells, block
+  162.86 mW):
+
+  ::
+
+    SIGNOFF PASS pcs_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS pcs_lane_elastic_reset: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pcs_top_link_epoch: 31 passed; not applicable: antenna, rebuilt, faults
+    handoff-check: every level, mode and corner agrees with sign-off
+    make signoff: every step passed
+
 Before and after
 ----------------
 
@@ -152,8 +169,6 @@ Sign-off and own checks, R67 against R69:
 Not run or not checked
 ----------------------
 
-* ``make signoff-release-1.1`` was not run again. Releases 1.0 and 1.1 read ``eco.tcl`` and
-  ``eco_enable.tcl``, and without ``ECO_BUFFER_AT_DRIVER`` both take the same steps as before.
 * The survey of port register loads above was a query of R67's routed top in a layout session,
   not a script of the project.
 * The top's figures were not recorded again (``--record``). The record check passed in R68 and
