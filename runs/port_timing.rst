@@ -171,5 +171,10 @@ Not run or not checked
 
 * The survey of port register loads above was a query of R67's routed top in a layout session,
   not a script of the project.
+* ``make cell-classes-recovery`` files the ECO's 2,199 hold cells under the functional repair
+  (``RECOVERY_ECO_HOLD_STEPS``). The ECO log's one count comes from its first hold repair, the
+  call in shift mode, which repaired the ends of both modes (``u_pass_through.west_data[79]/D``
+  among them), so the report's split by mode is not exact. Its totals stand, and the label was
+  not changed here.
 * The top's figures were not recorded again (``--record``). The record check passed in R68 and
   R69 against the figures recorded in R65.
